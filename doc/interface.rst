@@ -221,6 +221,10 @@ limit. An MWr consumes one posted header credit (``ph``) and
 one non-posted header credit (``nph``). The engine sends no completions and keeps
 room for every completion of its own reads, so it advertises no credits.
 
+Credits are consumed when a TLP's first beat enters the engine's output stage, so
+every TLP that consumed credits reaches the pins. A TLP closed with ``abort`` keeps
+its credits, and the controller must return them when it discards the TLP.
+
 The counts start at 0 and are cleared only while both ``core_rst_n`` and
 ``half_rst_n`` are asserted, because the controllers keep their limits across a reset
 of one domain.
@@ -391,7 +395,9 @@ Registers
 ---------
 
 The registers are 32 bits wide at 4-byte aligned addresses. Byte strobes are
-honoured. An access to an address that is not listed gets ``SLVERR`` and has no effect.
+honoured, and a write with no strobe set has no effect. A write to a read-only
+register is ignored and gets ``OKAY``. An access to an address that is not listed
+gets ``SLVERR`` and has no effect. Address bits [1:0] are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -505,15 +511,25 @@ the order in the table below.
 Timeouts and quarantine
 -----------------------
 
-Each read has a completion timeout of ``CPL_TIMEOUT`` times 64 core cycles from its
+Each read has a completion timeout of ``CPL_TIMEOUT`` times 64 core cycles, counted
+from the cycle in which its request is taken at the port. The engine counts the
+timeout in eighths, so a read times out between 1 and 1.125 timeouts after its
 request. When it expires, the read fails with status 3 and is counted in
-``TIMEOUT``. Its tag is then quarantined: completions for it are dropped and counted
-in ``CPL_UNEXPECTED``, and it is freed by the completion that ends the request (one
-whose payload covers the rest of the byte count, or one with an error status), or
-after twice the timeout, whichever is first. An earlier split completion never frees
-it. After a core reset every tag is quarantined for twice the reset value of the
-timeout, 32,768 core cycles (30.8 us), so the controllers' own completion timeouts
-must be shorter than that.
+``TIMEOUT``. A value of 0 in ``CPL_TIMEOUT`` acts as 1.
+
+A tag whose read has failed while some of its bytes are still missing is
+quarantined, whatever the cause (timeout, error completion, fabric port reset).
+Completions for a quarantined tag are dropped and counted in ``CPL_UNEXPECTED``, but
+the engine still counts their bytes. An error completion counts as its whole byte
+count. The tag is freed when the count reaches the length of the read, or after
+twice the timeout (up to 2.125 timeouts), whichever is first. Because completions of
+one tag may arrive in any order, a single late completion frees the tag only when it
+is the last of the read to arrive. After a core reset every tag is quarantined for
+twice the reset value of the timeout, exactly 32,768 core cycles (30.8 us), so the
+controllers' own completion timeouts must be shorter than that.
+
+A tag is reused only after its slot has been read out and every beat that it
+received has been written into the buffer.
 
 Resets
 ------
@@ -574,5 +590,5 @@ Where requests meet
      - Issued and retired in slot order. Their memory accesses are unordered until
        the earlier descriptor's completion entry is visible.
    * - A completion that arrives for a quarantined tag
-     - Dropped and counted. Only the completion that ends the request frees the tag
-       early.
+     - Dropped and counted. Its bytes count toward the read, and the tag is freed
+       early only when the count covers the whole read.

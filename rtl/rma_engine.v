@@ -348,13 +348,19 @@ module rma_engine #(
     wire [8:0]        grant_len;
     wire [7:0]        grant_offset;
     wire [3:0]        grant_status;
-    wire [56:0]       grant_context;
-    wire              free_valid;
-    wire [7:0]        free_tag;
+    wire              release_put_valid;
+    wire [7:0]        release_put_tag;
+    wire              release_get_valid;
+    wire [7:0]        release_get_tag;
+    wire              cpl_done_valid;
+    wire [7:0]        cpl_done_tag;
+    wire              cpl_done_open;
+    wire              timeout_valid;
+    wire [7:0]        timeout_tag;
+    wire              fail_fabric;
     wire              ctx_read_enable;
     wire [7:0]        ctx_read_tag;
-    wire [56:0]       ctx_read_data;
-    wire [TAGS-1:0]   fail_fabric;
+    wire [57:0]       ctx_read_data;
 
     rma_tag #(
         .TAGS (TAGS)
@@ -400,15 +406,21 @@ module rma_engine #(
         .grant_len          (grant_len),
         .grant_offset       (grant_offset),
         .grant_status       (grant_status),
-        .grant_context      (grant_context),
-        .free_valid         (free_valid),
-        .free_tag           (free_tag),
+        .release_put_valid  (release_put_valid),
+        .release_put_tag    (release_put_tag),
+        .release_get_valid  (release_get_valid),
+        .release_get_tag    (release_get_tag),
+        .cpl_done_valid     (cpl_done_valid),
+        .cpl_done_tag       (cpl_done_tag),
+        .cpl_done_open      (cpl_done_open),
+        .timeout_valid      (timeout_valid),
+        .timeout_tag        (timeout_tag),
+        .fail_fabric        (fail_fabric),
         .ctx_read_enable    (ctx_read_enable),
         .ctx_read_tag       (ctx_read_tag),
         .ctx_read_data      (ctx_read_data),
         .fabric_down        (fabric_down),
         .cpl_timeout        (cpl_timeout),
-        .fail_fabric        (fail_fabric),
         .count_timeout      (count_timeout)
     );
 
@@ -438,12 +450,19 @@ module rma_engine #(
         .grant_len            (grant_len),
         .grant_offset         (grant_offset),
         .grant_status         (grant_status),
-        .free_valid           (free_valid),
-        .free_tag             (free_tag),
+        .release_put_valid    (release_put_valid),
+        .release_put_tag      (release_put_tag),
+        .release_get_valid    (release_get_valid),
+        .release_get_tag      (release_get_tag),
+        .cpl_done_valid       (cpl_done_valid),
+        .cpl_done_tag         (cpl_done_tag),
+        .cpl_done_open        (cpl_done_open),
+        .timeout_valid        (timeout_valid),
+        .timeout_tag          (timeout_tag),
+        .fail_fabric          (fail_fabric),
         .ctx_read_enable      (ctx_read_enable),
         .ctx_read_tag         (ctx_read_tag),
         .ctx_read_data        (ctx_read_data),
-        .fail_fabric          (fail_fabric),
         .hwr_valid            (hwr_valid),
         .hwr_ready            (hwr_ready),
         .hwr_sop              (hwr_sop),

@@ -1,0 +1,271 @@
+Design review of rma_engine
+===========================
+
+The plan of rma_engine was reviewed before design work by reviewers who had no
+part in it and who had only the requirements and the plan. They worked concrete
+cases through it and reported only faults that they could show with a failing
+case. The plan was then corrected, and the specification holds the result. A
+second review of the corrected plan followed, on resets and on the tag protocol.
+
+Each row gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. A bench case that has no run name yet is
+marked "test: to be named", with the stimulus that the run must apply.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With few posted data credits on ``htx_``, a get's completion entry and
+       its MSI-X message could leave before the get's last data write, so the
+       driver reads stale data.
+     - serious
+     - A descriptor retires only after the port has taken the ``eop`` of its
+       last write. The entry and then the MSI-X message go through the same
+       ordered posted queue as the get data.
+     - test: to be named (a get with ``htx_pd_limit`` held below what one write
+       needs)
+   * - DR-2
+     - A 4 KB put from a source at offset 0x10 needs 17 reads and reaches about
+       196 Gb/s at 64 tags, short of 200 Gb/s.
+     - serious
+     - The target applies to a 256-byte aligned source, which is the case of the
+       256-byte payload bound. The unaligned figure is reported separately as
+       ``put_unaligned_gbps``.
+     - test: to be named (the workload run, which prints both figures)
+   * - DR-3
+     - A get into the scatter list {1000 B, 3096 B} wrote 24 bytes past the end
+       of fragment 0, because one read spanned two local fragments.
+     - serious
+     - A read also ends at the end of the local fragment, on the source side for
+       a put and on the destination side for a get.
+     - test: to be named (puts and gets with fragment ends off 256-byte
+       boundaries)
+   * - DR-4
+     - Two 8-byte host writes to one descriptor corrupted it, because the ring
+       macro has no byte mask, and a doorbell could overtake a descriptor write.
+     - serious
+     - Descriptors are written as aligned 16-byte units and scatter entries as
+       aligned 8-byte units. Any other window write is dropped and counted.
+       Window writes take effect in arrival order through one queue.
+     - test: to be named (a partial write dropped and counted, and a doorbell
+       right behind a descriptor write)
+   * - DR-5
+     - The tag context needed 67 bits in a 64-bit word.
+     - minor
+     - The direction comes from the issue-order list and the length from the
+       per-tag state, which leaves 57 bits.
+     - first synthesis of the tag unit
+   * - DR-6
+     - 48 tags cannot use three macros with a two-bank layout of 256-bit beats.
+     - minor
+     - Four macros are used at any tag count above 32. A three-macro layout is
+       designed only if 48 tags are chosen.
+     - cell count of the first synthesis
+   * - DR-7
+     - A split completion that arrived before an earlier split of the same tag
+       landed at the wrong offset.
+     - minor
+     - The offset comes from the header, as the request end less the Byte Count.
+     - test: to be named (splits reordered within a tag), and ``make model``
+       (message model)
+   * - DR-8
+     - A reset of one domain cleared the consumed credit counts while the
+       controller kept its limits, so the engine overran the controller or hung.
+     - serious
+     - The credit counts and the transmit output stages are cleared only when
+       both domains are in reset.
+     - test: to be named (each reset alone with credits partly used, then full
+       traffic)
+   * - DR-9
+     - After a fabric port reset or a timeout, a freed tag was issued again and
+       the stale completion landed in the new read's slot.
+     - serious
+     - A failed tag is quarantined until its request ends or the drain time
+       passes, every tag is quarantined after a core reset, and completions are
+       checked against the expected port. The models refined the end of the
+       quarantine (see SR-1).
+     - test: to be named (a late completion after a timeout, after a fabric
+       port reset and on the wrong port), and ``make model``
+   * - DR-10
+     - A reset in the middle of a TLP left ``htx_valid`` or ``ftx_valid`` low
+       without an ``eop``, and the controller saw a malformed TLP.
+     - serious
+     - The output stage closes an open TLP with one beat carrying ``eop`` and
+       ``abort`` (see SR-4). The receive parsers drop beats until the next
+       ``sop``.
+     - test: to be named (each reset in mid-TLP on both transmit ports)
+   * - DR-11
+     - With ``test_mode`` free in the flow SDC, every register path was also
+       timed from a ``scan_clk`` edge to a core edge 117.6 ps later.
+     - serious
+     - ``scan_clk`` is logically exclusive with ``core_clk`` and ``half_clk``
+       behind the root muxes, with the reason written in the SDC.
+     - flow timing report at placement
+   * - DR-12
+     - Registers behind a closed clock gate never saw the synchronous reset, so
+       the tag free vector stayed full after a reset and the engine deadlocked.
+     - serious
+     - The clock-gate wrapper ORs the domain's reset into the enable.
+     - test: to be named (a core reset with every tag busy), and the four-state
+       reset simulation
+   * - DR-13
+     - After ``core_rst_n`` fell, ``frx_ready`` and the AXI4-Lite ready outputs
+       stayed high for two or three half cycles and accepted transfers that were
+       lost.
+     - serious
+     - Ready and valid outputs are gated by the reset of the logic behind them,
+       taken from flops of the port's own clock (see SR-3).
+     - test: to be named (a transfer offered in the cycle the reset asserts and
+       in the first cycle after it ends)
+   * - DR-14
+     - A masked MSI-X vector lost the interrupt of a descriptor that retired
+       while it was masked.
+     - serious
+     - Each vector has a readable pending bit, and the message is sent on unmask.
+     - test: to be named (mask, retire, unmask)
+   * - DR-15
+     - When host posted credits stalled the get releases, gets took all 64 tags
+       and puts starved.
+     - minor
+     - One direction holds at most 56 tags while the other has work waiting.
+     - test: to be named (mixed traffic with host credits withheld)
+   * - DR-16
+     - Periods of 941.18 ps and 1882.35 ps are not exactly 2:1, so the timer
+       paired edges 0.01 ps apart and half-to-core paths got almost no time.
+     - serious
+     - The SDC computes the half period as twice the core period.
+     - constraints read back in the flow and in sign-off
+   * - DR-17
+     - A chained clock trunk put about 170 ps between its first and last tap,
+       against 80 ps of skew, and pushed the insertion delay at the east end past
+       350 ps.
+     - serious
+     - Each clock gets a balanced one-dimensional tree with equal-depth taps near
+       x = 60, 140, 230 and 310 um, and the ``half_clk`` tree is padded to the
+       same depth.
+     - own skew and insertion script after clock tree synthesis
+   * - DR-18
+     - Single feed points at 50 um bumps gave about 2.7% drop at 1.6 W/mm2,
+       and this block runs at more than that.
+     - serious
+     - The grid is fed over the strap segments under each 16 um pad, the M8
+       pitch of each net over a macro is at most 8 um, and strap widths are set
+       from the workload's power.
+     - ``signoff`` static IR check at the first full pass
+   * - DR-19
+     - The shipped fakeram models OR each write into the old word, so a reused
+       slot held the OR of two tags' data.
+     - serious
+     - The project has its own simulation model for each of the three macro
+       types.
+     - test: to be named (slot reuse with different data)
+   * - DR-20
+     - MX90 is not an orientation, and MXR90 put bank 1's pins on the south
+       edge, facing the channel.
+     - serious
+     - Bank 0 is placed in R90 with its pins south, and bank 1 in R270 with its
+       pins north.
+     - floorplan check in CI
+   * - DR-21
+     - Choosing the bank as ``(b xor s) & 1`` made in-order reads collide with
+       the writes of interleaved 64-byte completions, giving about 2/3 of a beat
+       per cycle.
+     - serious
+     - The bank is chosen by beat parity alone, with a two-entry write queue
+       that can issue either entry.
+     - test: to be named (workload run with interleaved completions), and
+       ``make model`` (pipeline model)
+   * - DR-22
+     - The 2x2 reassembly block with halos is about 176 um wide and did not fit
+       the east half as stated.
+     - minor
+     - The x budget is stated as 30 + 90 + 12 + 176 = 308 of 340 um, with the
+       control macros stacked.
+     - floorplan at the first synthesis
+
+One finding was kept as it stands. The west port budget uses 55% of the
+``half_clk`` period (1,035 ps), which is stricter than the stated 1,030 ps by half
+a percent, so no change is needed.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - SR-1
+     - A quarantined tag could be freed by the first of several late split
+       completions, so stale data from the next split entered the next read on
+       the tag.
+     - serious
+     - A quarantined tag is freed early only by the completion that ends its
+       request, otherwise after the drain time (twice the completion timeout),
+       and always by the drain time after a core reset. The message model showed
+       that the end of the request must be taken from the received count, not
+       from one completion's header, because the completions of one tag may be
+       reordered. An error completion counts as its whole Byte Count, and any
+       failure with bytes outstanding quarantines the tag.
+     - test: to be named (a late split after a timeout in each order, and an
+       error completion ahead of an earlier split), and ``make model`` with
+       ``make model-fault``
+   * - SR-2
+     - A fabric port reset could lose a put write that sat in the gearbox and
+       never reached the pins, without failing its descriptor.
+     - serious
+     - The fabric port tracks every write handed to it. A write that is
+       discarded or cut because of the fabric port reset fails its descriptor
+       with status 6, reported at that descriptor's marker.
+     - test: to be named (a fabric port reset with a put write in the gearbox)
+   * - SR-3
+     - An asynchronous reset assertion changed ``valid`` and ``ready`` at the
+       pins of running controllers, and a core-domain flag gating a half-clock
+       port left a slack of -94 ps.
+     - serious
+     - Each reset synchronizer asserts and releases synchronously in its own
+       domain, with the clocks running during reset. Every port ``valid`` and
+       ``ready`` is gated only from flops of the port's own clock, and the other
+       domain's reset is re-registered there first.
+     - test: to be named (each reset alone in mid-traffic), and the flow timing
+       report
+   * - SR-4
+     - The reset gate on ``valid`` would have suppressed the abort beat that
+       closes a cut TLP.
+     - serious
+     - ``htx_valid`` and ``ftx_valid`` are not gated by reset. The input of the
+       output stage is blocked instead, and the stage holds ``valid`` until the
+       controller takes the abort beat. The output stages and the credit counts
+       are cleared only when both domains are in reset.
+     - test: to be named (each reset in mid-TLP with ``ready`` held low)
+   * - SR-5
+     - A core reset alone could leave an accepted AXI4-Lite access without a
+       response.
+     - serious
+     - The half-clock protocol logic answers every accepted access with
+       ``SLVERR`` while the core is in reset, also when the reset hits a pending
+       access, and discards any late core reply. ``s_axil_rvalid`` and
+       ``s_axil_bvalid`` are not gated by the core reset.
+     - test: to be named (an access pending when the core reset asserts, and
+       one during the reset)
+   * - SR-6
+     - The memory order between descriptors of one queue was not defined.
+     - minor
+     - Memory accesses of different descriptors are unordered until the earlier
+       descriptor's completion entry is visible, and software must post a
+       dependent descriptor only after that. The reference model accepts either
+       outcome for overlapping descriptors.
+     - reference model, test: to be named (overlapping put and get in one queue)

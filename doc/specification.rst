@@ -1,0 +1,901 @@
+Specification of rma_engine
+===========================
+
+rma_engine is one remote memory access engine of a rack-scale PCIe cluster
+adapter. The adapter has two of them, one for each Gen5 x8 host link. The engine
+takes put and get descriptors from host memory, reads the source side with tagged
+read requests, puts the completions back in order in a reassembly buffer and
+writes them to the other side. It then retires each descriptor in order, writes a
+completion entry to host memory and raises MSI-X.
+
+The block is a strip between the host-side PCIe controller on its south edge and
+the fabric-side controller on its north edge. It is built in ASAP7 at 1062.5 MHz,
+holds about 50,000 standard cells and seven SRAM macros, and is hardened flat as
+one level named ``rma_engine``. A hardened partition was not chosen, because a
+flat run of this size takes under two hours on eight cores and flat timing sees
+the clock-tree and crossing paths at the east end of the strip.
+
+What you see at the ports, in host memory and in the registers is given in the
+interface specification (Interface of rma_engine). This document gives the
+structure behind it, the floorplan, the clocks and the budgets that the
+implementation is held to.
+
+Data flow
+---------
+
+A put reads host memory through the south port and writes fabric memory through
+the north port. A get reads the fabric and writes host memory. Both directions
+share 64 tags and one 16 KB reassembly buffer, with one 256-byte slot per tag. The
+datapath carries one 256-bit beat per core cycle each way, which is 272 Gb/s.
+
+The buffer has four single-port macros, which give 512 bits of access per cycle,
+so it moves one beat in and one beat out per cycle in total. A put alone or a get
+alone runs at full rate, and the two share the buffer when both run.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - host receive
+     - ``rma_hrx``
+     - core
+     - Parses the ``hrx_`` stream. Completions go to the reassembly writer.
+       Window writes go, in arrival order through one queue, to the rings, the
+       scatter memory and the doorbells.
+   * - fabric port
+     - ``rma_fport``
+     - half and core
+     - ``half_clk`` registers at the north pins, the 512-to-256 and 256-to-512
+       gearboxes, and the core-side parser of fabric completions. It also
+       arbitrates fabric read requests and put data writes within the fabric's
+       credits.
+   * - descriptor rings
+     - ``rma_ring``
+     - core
+     - 16 queues of 16 descriptors in one 256x128 macro, producer and consumer
+       indices, and a round-robin queue arbiter.
+   * - splitter
+     - ``rma_split``
+     - core
+     - Cuts each transfer into reads at the next 256-byte aligned source
+       address, the end of the local scatter fragment or the end of the transfer,
+       whichever comes first. Walks scatter lists in one 256x64 macro.
+   * - tags
+     - ``rma_tag``
+     - core
+     - Grants one of 64 tags per cycle from a free vector, keeps the tag context
+       in a 64x64 two-port macro, and runs the completion timeout and the drain
+       of each tag. One direction holds at most 56 tags while the other has work
+       waiting.
+   * - reassembly
+     - ``rma_reasm``
+     - core
+     - Writes completion data, rotated to its source lanes, into the slot of its
+       tag. Releases slots in issue order per direction through a byte funnel
+       shifter that aligns them to the destination, and cuts the writes at
+       256-byte and 4 KB destination boundaries.
+   * - host transmit
+     - ``rma_htx``
+     - core
+     - Arbitrates read requests, get data writes, completion entries and MSI-X
+       writes onto ``htx_`` within the host's credits.
+   * - notifier
+     - ``rma_notify``
+     - core
+     - Retires descriptors in order per queue once the port has taken the
+       ``eop`` of the last write, then writes the completion entry and the
+       MSI-X message through the same ordered posted queue as the get data.
+   * - registers
+     - ``rma_csr``
+     - half and core
+     - AXI4-Lite slave. The protocol logic runs on ``half_clk`` and the register
+       storage on ``core_clk``.
+   * - wrappers
+     - ``rma_sram_*``, ``rma_clock_gate``, ``rma_clock_mux``,
+       ``rma_reset_sync``
+     - both
+     - One wrapper for each kind of macro, clock cell and synchronizer.
+
+Completion path
+~~~~~~~~~~~~~~~
+
+A host completion takes five core cycles from the south pins to its first beat
+in the buffer. Each cycle ends in a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - port register
+     - ``hrx_`` beat taken at the pins
+   * - 2
+     - header decode
+     - per-tag state looked up, slot offset computed as the request end less the
+       Byte Count, drop decision (wrong port, quarantine, error)
+   * - 3
+     - rotation
+     - payload dwords rotated into their source lanes, per-tag state written back
+   * - 4
+     - bank select
+     - beat placed in the two-entry write queue, which is the memory input
+       register of the banks
+   * - 5
+     - memory write
+     - one queue entry written into its bank
+
+Because the place of a completion in its slot comes from its header, the
+completions of one tag can arrive in any order. Fabric completions join the same
+path after the gearbox, and host completions have priority there.
+
+The per-tag state that this path reads and writes is kept in flip-flops.
+
+.. list-table:: Per-tag state
+   :header-rows: 1
+
+   * - Field
+     - Use
+   * - bytes received
+     - bytes of the request accounted for so far, with an error completion
+       counted as its whole Byte Count
+   * - start offset
+     - offset of the request's first byte in the slot, with the length giving
+       the request end
+   * - error
+     - status of the first failure of the read
+   * - expected port
+     - the port that the read went out on
+   * - quarantine
+     - set while a failed read still has completions that may arrive
+
+The decoder reads this state one cycle before the rotation stage writes it back.
+A completion of a single beat can therefore be followed, in the
+next cycle, by another completion of the same tag whose decode would read the old
+count. A bypass from the rotation stage to the decoder gives that decode the
+value being written. Completions of two beats or more do not need it, because
+their write-back lands before the next header is decoded.
+
+The context macro holds only what the release and the notifier read later: the
+destination address (48 bits), the queue (4), the descriptor slot (4) and the
+last-chunk flag (1), 57 bits of 64. The direction comes from the issue-order
+list and the length from the per-tag state.
+
+Tags and release
+~~~~~~~~~~~~~~~~
+
+The tag grant is a single-cycle loop over the 64-bit free vector with a
+find-first-set. Each direction keeps its own issue-order list, so a slow get
+does not hold back a put. The head slot of a list is released when every byte of
+its read has been written into the banks, or at once when the read has failed.
+A failed slot writes nothing and only carries its descriptor's marker, so the
+order is kept and the descriptor retires with the error status.
+
+A release starts only once every beat of the slot has been written to the
+macros. The received count is not enough, because it is complete as soon as the
+last header is decoded, while the beats of that completion can still be in the
+write queue or, with ``hrx_valid`` low in the middle of the completion, still on
+the port. The slot is ready when a count of written bytes, taken at the memory
+write, reaches the length. A mark carried by the last beat of the last completion
+is equivalent only while the beats of one tag are written in order, which a queue
+that can write either entry does not ensure.
+
+A tag goes back to the free vector when all three of these hold:
+
+* its slot has been read out, or its failure marker has left in order
+* it is not quarantined
+* no beat of it is left in the completion path, from the port register to the
+  write queue, and no completion of it is open at the decoder
+
+Quarantine
+~~~~~~~~~~
+
+A read fails on an error completion (a status other than successful, the
+poisoned bit or ``*_err``), on its timeout, or on a reset of the fabric port for
+a fabric read. When a read fails while some of its bytes are still unaccounted
+for, its tag is quarantined. Completions for a quarantined tag are dropped and
+counted, but their bytes are still added to the received count.
+
+The quarantine ends at the first of these:
+
+* the received count reaches the request length, so no completion of the
+  request can still arrive
+* the drain time passes, which is twice the completion timeout
+
+An error completion counts as its whole Byte Count, because the completer sends
+nothing for the rest of the request after it. When the completions of a request
+arrive in address order, the count reaches the length on the completion whose
+payload covers the remaining Byte Count, or on the error completion. An earlier
+split never ends the quarantine.
+
+A core reset clears the per-tag counts, so after it every tag is quarantined
+until the drain time has passed. The drain after a core reset runs on the reset
+value of the timeout.
+
+The per-tag state is written from two places in one cycle, the rotation stage
+and the timer. They are merged field by field. A timeout in the cycle in which
+the count reaches the length still fails the slot, but does not quarantine the
+tag.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_ring/u_mem``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - descriptors, address ``{queue, slot}``
+   * - ``u_split/u_mem``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - scatter entries of a 48-bit address and a 16-bit length
+   * - ``u_tag/u_ctx``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - tag context, written at the grant and read at the release
+   * - ``u_reasm/u_bank0_lo``, ``u_bank0_hi``, ``u_bank1_lo``, ``u_bank1_hi``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - two banks of 256-bit beats, beat ``b`` of a slot in bank ``b & 1``
+
+Every macro is on ``core_clk`` and sits behind a wrapper with registered read
+data, so a read has two cycles of latency. Macro outputs go straight into a
+register next to the pins. Each macro input needs about 50 ps of hold at every
+corner, so room is left beside each pin edge for hold buffers.
+
+The bank is chosen by beat parity alone. Writes and in-order reads then
+alternate between the banks across slot boundaries, and after one wait they stay
+out of phase. The release read has the bank unless the write queue is full. A
+full queue writes one entry first, and the read waits one cycle only when both
+entries need its bank. The queue can write either entry, so the completion path
+never stalls on a bank.
+
+The project has its own simulation model for each of the three macro types. The
+models shipped with the kit merge each write into the old word by OR, and the
+register file's model has the wrong ports.
+
+Floorplan
+---------
+
+The strip is four times as wide as it is tall. It is sized at 54% utilization of
+the first scan netlist with its macros.
+
+.. list-table:: Core area (estimate)
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells (estimate before synthesis)
+     - 7,600
+   * - five 256x128 macros
+     - 7,022
+   * - one 256x64 macro
+     - 702
+   * - one 64x64 register file
+     - 234
+   * - total
+     - 15,558
+   * - core at 54% utilization
+     - 28,812
+
+A 4:1 rectangle of 28,812 um2 is 339.5 x 84.9 um, so the core is planned at
+340 x 85 um. The standard-cell figure is an estimate, and it is replaced by the
+measured one at the first synthesis. The outline is fixed at RTL freeze.
+
+Along the strip
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From west
+     - Width (um)
+     - Content
+   * - west end
+     - 30
+     - clock roots and muxes, reset synchronizers, AXI4-Lite logic, scan ports
+   * - control macros
+     - 90
+     - ring and scatter macros lying flat and stacked, with the splitter, tag and
+       notifier logic around them
+   * - gap
+     - 12
+     - tag context macro, between the tag logic and the reassembly block
+   * - reassembly block
+     - 176
+     - the four bank macros as a 2x2 block
+   * - total
+     - 308 of 340
+     - 32 um of margin
+
+The control macros lie flat, so the ring macro is 84 um long and the scatter
+macro stacked on it 42 um, which with halos gives 90 um. The four bank macros
+are rotated flat (84 x 16.72 um each) and form a 2x2 block centred in height in
+the east half. Two macros side by side are 168 um, which with halos gives 176 um.
+Bank 0 is placed in R90 with its pins on the south edge and bank 1 in R270 with
+its pins on the north edge. The host receive and transmit logic is in the south
+band and the fabric port logic in the north band. Each put beat crosses the
+block once, over the macros on M5 to M7, so the channels between the macros are
+kept free of cells by soft blockages.
+
+Pins
+~~~~
+
+Pins are placed by script from their prefix to their edge, in bit order along
+the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Length (um)
+   * - north
+     - ``frx_``, ``ftx_``
+     - 1,318
+     - M5, M7
+     - 340
+   * - south
+     - ``hrx_``, ``htx_``
+     - 806
+     - M5, M7
+     - 340
+   * - west
+     - clocks, resets, test, scan, ``s_axil_``
+     - 153
+     - M4, M6
+     - 85
+
+On the north edge, 1,318 pins on two layers give 659 pins per layer over
+340 um, one every 0.52 um. That is about 10 tracks of M5 (0.048 um pitch) or 8 of
+M7 (0.064 um pitch) for each pin. The south edge has 806 pins, one every 0.84 um on
+each layer, and the west end 153 pins, one every 1.1 um on each layer.
+
+Signals route on M1 to M7. The power grid uses M8 and M9 only.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ps)
+     - Setup uncertainty (ps)
+     - Clocks
+   * - ``core_clk``
+     - port, chip PLL
+     - 941.176
+     - 28.3
+     - datapath, memories, control, register storage
+   * - ``half_clk``
+     - port, same PLL divided by two, edge-aligned
+     - 1882.352
+     - 56.5
+     - fabric port registers, AXI4-Lite protocol logic
+   * - ``scan_clk``
+     - port, test controller
+     - 10,000
+     - 300
+     - both trees in shift mode
+
+Setup uncertainty is 3% of the period and hold uncertainty is 10 ps on every
+clock. Timing uses 5% OCV derates, and 10% on the macros because they have only a
+typical view. The SDC computes the ``half_clk`` period as twice the core period.
+Two periods that differ by a hundredth of a picosecond would make the timer pair
+nearly coincident edges and leave a half-to-core path almost no time.
+
+``core_clk`` and ``half_clk`` are timed both ways without exceptions. A path
+between them always gets one core period, and its hold check has zero cycles.
+No generated clock is declared, because the divided clock enters on its own port.
+When you read a value from the other domain, your logic must tolerate seeing it
+one core cycle late. The core side learns the phase of ``half_clk`` from a toggle flop in
+the half domain.
+
+Clock muxes
+~~~~~~~~~~~
+
+A clock mux at each root (``rma_clock_mux``, at the west end) selects
+``scan_clk`` for both trees in shift mode. The flow SDC declares all three clocks
+with ``test_mode`` and ``scan_en`` left free, so that repair sees the shift paths
+too, and makes ``scan_clk`` logically exclusive with the two functional clocks
+behind the root muxes. Without that group every register path would also be
+timed from a ``scan_clk`` edge to a core edge 117.6 ps later. The sign-off SDCs
+fix the mode by case analysis, one file for each mode.
+
+Clock gates are explicit ICG instances behind ``rma_clock_gate``, with the test
+enable tied to ``scan_en``. The wrapper ORs its domain's reset into the enable.
+
+Trees
+~~~~~
+
+Both roots are at the west end, and the strip runs about 340 um east. A chained
+trunk would add about 40 ps for each 75 um and put about 170 ps between its first
+and last tap, which is twice the skew limit. Each clock instead gets a balanced
+one-dimensional tree of placed buffers, built by the project's own script. An
+untapped feed on M7 runs from the root to the middle of the strip and branches
+symmetrically to taps near x = 60, 140, 230 and 310 um, all at the same depth.
+The two trees run side by side with matched stages, and the smaller ``half_clk``
+tree is padded to the same leaf depth, so that their arrivals track each other
+along the strip. The tree builder makes the leaf trees from the taps. Macro clock
+pins are taken off the macro tree and hung on the register tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Aim (ps)
+     - Limit (ps)
+   * - insertion delay
+     - 300
+     - 350
+   * - skew within a domain
+     - 60
+     - 80
+   * - skew between the domains at crossing registers
+     - 60
+     - 80
+
+The estimate is about 170 ps to the taps and 300 ps to the leaves.
+
+Resets and modes
+----------------
+
+Each domain has its own reset pin, ``core_rst_n`` and ``half_rst_n``. Each pin
+goes through a two-stage synchronizer in its own domain (``rma_reset_sync``),
+which asserts and releases synchronously, so the clocks run during reset. Every
+other flip-flop has a synchronous reset or none, because no ASAP7 scan flop has
+an asynchronous reset. Each domain sees the other domain's reset only through a
+flop of its own clock.
+
+Every ready and valid output that offers or accepts a transfer is driven from
+flops of its own port's clock. ``hrx_ready``, ``frx_ready`` and the AXI4-Lite
+ready outputs are gated by the reset of the logic behind them, re-registered in
+the port's clock where that logic is in the other domain, so that no port accepts
+a transfer while the logic behind it is in reset. The receive parsers drop beats
+until the next ``sop`` after either reset.
+
+The transmit output stages of ``htx_`` and ``ftx_`` and the credit counts of both
+ports are cleared only when both domains are in reset. The controllers keep
+counting their limits across a reset of one domain, so the engine keeps its
+counts too. ``htx_valid`` and ``ftx_valid`` are not gated by reset. When the
+logic behind an output stage is reset in the middle of a TLP, the input of the
+stage is blocked and the stage sends one beat with ``eop`` and ``abort``, holding
+it until the controller takes it. The stage is then idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Inside the engine
+   * - ``core_rst_n`` alone
+     - Engine state and configuration registers reset, queues disabled.
+       Outstanding reads are abandoned and every tag is quarantined for the
+       drain time. The half-clock AXI4-Lite logic answers every accepted access
+       with ``SLVERR`` while the core is in reset, also an access that was
+       waiting for the core when the reset came, and drops any late core reply.
+       ``s_axil_rvalid`` and ``s_axil_bvalid`` are not gated by the core reset.
+   * - ``half_rst_n`` alone
+     - AXI4-Lite protocol logic and fabric port registers reset. The core sees
+       the fabric port as down (``fabric_down``), issues nothing toward it,
+       fails every outstanding fabric read with status 6 and quarantines its
+       tag. The fabric port tracks every put write handed to it, and a write
+       that is discarded or cut because of the reset fails its descriptor with
+       status 6 at that descriptor's marker. These descriptors retire through
+       the host side, whose configuration is kept.
+   * - both
+     - Everything, including the transmit output stages and the credit counts.
+
+The block has two modes, ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and
+``shift`` (``test_mode`` = 1, ``scan_en`` = 1). Full scan uses 16 chains, each
+within one clock tree, so no chain hops between the trees and no lockup latch is
+needed. A chain holds at most 1,000 flops. Flops are swapped to scan cells by the
+project's own script after the floorplan, and the chains are stitched by location
+after global placement. The reset synchronizer flops stay out of the chains.
+
+Memory order
+~~~~~~~~~~~~
+
+Memory accesses of different descriptors are unordered until the earlier
+descriptor's completion entry is visible. Software must post a dependent
+descriptor only after that, and the reference model accepts either outcome for
+overlapping descriptors.
+
+Main sizes and margins
+----------------------
+
+Throughput
+~~~~~~~~~~
+
+A sustained put is limited by the tags in flight. By Little's law, 64 tags of
+256 bytes over 600 ns of host latency carry
+64 x 2,048 bits / 600 ns = 218 Gb/s. The loop outside the host adds about 30 core
+cycles (28.2 ns) for request formatting, completion transfer, the five-cycle
+write, the in-order wait, the readout and the tag return.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bytes per tag
+     - Loop (ns)
+     - Rate (Gb/s)
+   * - host latency alone
+     - 256
+     - 600
+     - 218
+   * - aligned 4 KB put
+     - 256
+     - 628.2
+     - 209
+   * - 4 KB put from a source at another offset (17 reads)
+     - 241
+     - 628.2
+     - 196
+
+The target of 200 Gb/s is met with a margin of 4% for a 4 KB put whose source is
+256-byte aligned. That margin is why tags are freed at readout and why the grant
+takes one cycle. A source at another offset needs 17 reads for 4 KB and reaches
+about 196 Gb/s, which the testbench reports separately (``put_unaligned_gbps``).
+The target scales with the tag count, and 48 to 64 tags are accepted.
+
+The link itself carries about 230 Gb/s of 256-byte payload. Gen5 x8 gives
+256 Gb/s, and 128b/130b coding and 24 bytes of framing, header and LCRC per TLP
+leave 256 x 128/130 x 2,048/2,240 = 230 Gb/s (thesis on an SR-IOV FPGA network
+interface and its DMA engine, chapter on experiments and results). The datapath
+carries 272 Gb/s.
+
+The two-bank layout needs four macros at any tag count above 32. If the first
+synthesis calls for 48 tags, each macro would use 192 of its 256 words, and a
+three-macro layout with 384 bits of access per cycle, enough for the pro-rata
+150 Gb/s, would be designed then.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered at the pins. The external delay leaves the rest of the
+period, less uncertainty, for the clock insertion, the register and the wire to
+the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Clock
+     - External (ps)
+     - Uncertainty (ps)
+     - Inside (ps)
+   * - south
+     - ``core_clk``
+     - 380 (40%)
+     - 28.3
+     - 533
+   * - north
+     - ``half_clk``
+     - 850 (45%)
+     - 56.5
+     - 976
+   * - west, AXI4-Lite
+     - ``half_clk``
+     - 1,035 (55%)
+     - 56.5
+     - 791
+
+On an output, the clock arrives about 300 ps after the root, so the south edge
+leaves about 230 ps for the clock-to-output delay, the one gate after the
+register and the BUFx4 load of 5 fF at the pin. The west budget is stricter than
+the 1,030 ps that the requirement allows, by half a percent.
+
+Latency
+~~~~~~~
+
+A completion header at the south pins reaches the buffer in five core cycles
+without contention, one for each stage of the completion path. Contention adds
+the cycles that a beat waits in the write queue for its bank.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+   * - five 256x128 macros at 6 mW
+     - 30
+   * - one 256x64 macro at 3 mW
+     - 3
+   * - one two-port macro at 2 mW
+     - 2
+   * - standard cells (estimate)
+     - 40 to 60
+   * - total
+     - 75 to 95
+
+Over the planned core of 0.0289 mm2 this is 2.6 to 3.3 W/mm2. Above the four
+bank macros alone it is 24 mW over 5,617 um2, about 4.3 W/mm2. The drop limit is
+3% per rail, 18.9 mV at 0.63 V. The whole of it belongs to this level, because
+the block is hardened flat and is signed off at its own bumps. At 95 mW a rail
+carries about 150 mA, so the path from the bumps to the farthest cell must stay
+below about 0.125 ohm in effect.
+
+The grid uses M8 and M9 only, with via stacks down to the cell rails and to the
+macro pins. It is fed at bump pads of 16 um on a 50 um pitch, over the strap
+segments under each pad. With the macros lying flat their supply stripes run
+north-south, so only M8 reaches them, and the M8 pitch of each net over a macro is
+kept at 8 um or less. Strap widths are set from the workload's power at the first
+full pass.
+
+Other margins
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - setup at placement, slow corner, with scan, clock gates, OCV and uncertainty
+     - within 5% of the period
+   * - hold margin in repair
+     - 15 ps at the fast corner
+   * - SLVT cells
+     - at most 25% of cells (LVT first for flops and clock buffers, then RVT,
+       then SLVT)
+   * - hold buffers and delay cells
+     - under 10% of standard-cell area
+   * - insertion delay and skew
+     - aim 300 ps and 60 ps, limits 350 ps and 80 ps
+
+Protocol models
+---------------
+
+The tag, completion and in-order release protocol is model-checked with Murphi.
+There are two models in ``models/``, checked with rumur.
+
+* ``messages.m`` has the messages between the engine and its two ports: the tag
+  grant, the read request, split completions in any order across tags and within
+  a tag, error completions, timeouts, quarantine and drain, a fabric port reset,
+  a core reset, lost completions and completions on the wrong port. A message
+  that its state does not expect is an error, except the cases that the design
+  drops and counts.
+* ``completion_pipeline.m`` has the completion path cycle by cycle: the five
+  stages, the per-tag state with its bypass, the two-entry write queue and the
+  in-order release reads competing for the two banks.
+
+The message model checks ownership (a completion never lands in a tag it was
+not issued for), data (a slot released as a success holds only its own read's
+bytes) and order (slots are released in issue order). The pipeline model checks
+ownership and data at the memory write, exact byte counts, and that a release
+never reads a beat before its write lands. Both check that no state is stuck and
+that every tag can always return to the free vector.
+
+Running the models
+~~~~~~~~~~~~~~~~~~
+
+You run them with ``make model``, which installs rumur if it is missing,
+generates the C verifiers into ``build/model/``, compiles them with
+``-O2 -mcx16`` and runs both. It fails on any error and on a model that runs
+past five minutes. If you change a model, also run ``make model-fault``, which
+applies each seeded fault in ``tests/faults/`` to a copy of its model and passes
+only if the model catches it with the expected message. Neither target is part
+of CI.
+
+.. list-table:: Model runs (4 threads)
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Rules fired
+     - Time (s)
+   * - ``messages.m``
+     - 2 tags, 2 ports, reads of two 64-byte units
+     - 168,409
+     - 1,437,550
+     - 10
+   * - ``completion_pipeline.m``
+     - 2 tags, one port, reads of three beats
+     - 125,461
+     - 446,445
+     - 35 to 40
+
+.. list-table:: Seeded faults
+   :header-rows: 1
+
+   * - Fault
+     - Caught as
+   * - quarantine ends on the first late completion
+     - completion taken by a tag it was not issued for
+   * - request end taken from one completion header
+     - completion taken by a tag it was not issued for
+   * - decoder without the bypass
+     - byte count differs from the completions
+   * - release starts on the received count
+     - release starts before every byte is written
+   * - tag returned with beats still in the write path
+     - tag freed with a completion still to come
+
+What the models found
+~~~~~~~~~~~~~~~~~~~~~
+
+The models found four faults in the protocol as first written. The rules in the
+sections above are the fixes.
+
+* A quarantine ended by a completion whose own header says it ends the request
+  frees the tag too early when the completions of one tag are reordered. The
+  last split, or an error completion, can arrive before an earlier split, and
+  that split then lands in the next read on the tag. The quarantine now ends
+  only when the received count reaches the length.
+* An error completion that arrives before an earlier split failed the slot
+  without quarantining the tag, so the tag was freed at readout with the split
+  still in flight. Any failure with bytes still unaccounted for now quarantines
+  the tag.
+* A release that starts on the received count can read a beat before it is
+  written, when the completion's later beats are still in the write queue or
+  not yet at the port. The release now waits for the written count.
+* A failed tag can be freed while beats that it accepted before the failure are
+  still in the write path. The free vector now waits until no beat of the tag is
+  in the path.
+
+The models also showed the following.
+
+* The bypass is needed only for a one-beat completion followed in the next cycle
+  by another completion of the same tag. Without it the count of that tag ends
+  short.
+* With the quarantine rules above, no completion ever reached a free tag. The
+  unexpected-completion counter therefore counts only completions for
+  quarantined tags and completions after a core reset.
+* The expected-port check is not needed for safety. A completion that arrives on
+  the wrong port belongs to the tag's own read, so accepting it would still place
+  the right data. The check is kept so that misrouting is counted, and the read
+  then times out.
+* A probe run of the pipeline model found no state in which both queue entries
+  wanted the bank of the release read, so at this size the release read was
+  never held back. This was not checked at the full slot size.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Time is not modelled. A timeout can fire at any point while a read is open, and
+a drain ends only once no completion of its tag is left, which assumes that the
+drain time exceeds the life of any completion. The message model has two tags and
+reads of two 64-byte units, with data as a mark per unit. It leaves out the
+56-tag cap, the release funnel, the markers and the notifier, and takes each
+reset once so that a later reset cannot hide a lost tag. The pipeline model has
+one port and one release direction, because the reads of both directions share
+one beat per cycle. Every read covers slot beats 1 to 3, so a split read has a
+one-beat and a two-beat completion. It leaves out resets, the context macro, the
+funnel shifter and the read data return, and it arbitrates the banks in the cycle
+of the macro access.
+
+Tests from the models
+~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample becomes a testbench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected
+     - Test
+   * - error completion ahead of an earlier split
+     - A put chunk of 128 bytes from a 64-byte aligned source. The host answers
+       with a successful 64-byte completion for the first half (Byte Count 128)
+       and a Completer Abort for the rest (Byte Count 64), and sends the abort
+       first. The split follows after the tag could have been reused.
+     - The descriptor retires with status 1. No read request reuses the tag
+       before the split has arrived. The split is counted in
+       ``CPL_UNEXPECTED``, and the next read on the tag carries only its own data.
+     - test: to be named
+   * - last split ahead of the first, after a timeout
+     - A put chunk of 128 bytes split into two 64-byte completions, held past
+       ``CPL_TIMEOUT``. The second split (Byte Count 64) is sent first and the
+       first split (Byte Count 128) some cycles later.
+     - Status 3. The tag stays out of use until the first split arrives. Both
+       splits are counted in ``CPL_UNEXPECTED``.
+     - test: to be named
+   * - late split after a timeout, either order
+     - As above, with each split sent alone and the other withheld, so that the
+       tag is freed only by the drain time.
+     - Status 3. The tag is not reused for twice the timeout.
+     - test: to be named
+   * - back-to-back completions of one tag
+     - A read of 96 bytes at source offset 0x20 of a 64-byte line, answered as a
+       32-byte completion (Byte Count 96) followed with no idle cycle by a 64-byte
+       completion (Byte Count 64). Run it again with the two in reverse order.
+     - Exactly the 96 bytes are written, and the descriptor retires with status 0.
+     - test: to be named
+   * - completion with gaps at the release head
+     - A read of 96 bytes at offset 0x20 answered as one completion of three
+       beats, with ``hrx_valid`` low for several cycles between the header beat
+       and the rest, while the read is the oldest of its direction. The slot was
+       last used with other data.
+     - The write carries the new bytes only, and no older slot data.
+     - test: to be named
+   * - timeout during a completion with gaps
+     - As above with a short ``CPL_TIMEOUT``, swept so that the timeout falls on
+       each cycle from the header beat to the ``eop`` beat, followed by new reads
+       that reuse the tag.
+     - Status 3 or 0 for that read. The next read on the tag carries only its own
+       data.
+     - test: to be named
+
+Verification plan
+-----------------
+
+The specification and a transaction-level reference model come before the RTL.
+The model gives, for each descriptor, the memory writes and the completion entry
+that must result, and it accepts either outcome for overlapping descriptors. The
+self-checking testbench is written from the interface specification by someone
+other than the RTL's author. Its host and fabric memory models return completions
+out of order, split at 64-byte boundaries, after a set latency.
+
+The bench has at most twelve runs, under 40 seconds together. The sustained run
+of 4 KB puts at 600 ns host latency, with each read returned as four 64-byte
+completions and the completions of neighbouring tags interleaved, prints
+``FIGURE put_gbps`` and ``FIGURE tags``, and gives the activity for power. The
+unaligned figure ``put_unaligned_gbps`` is reported separately. Each reset is
+tested alone in mid-traffic, together with an access in the first cycle after it
+ends. The cases of the design review and of the models above are bench cases,
+and the review table names the run that covers each one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - How
+     - Where it runs
+   * - protocol models
+     - ``make model`` and ``make model-fault``
+     - outside CI
+   * - bench, design and lock
+     - ``signoff run --only lock,design,bench``
+     - CI, every landing
+   * - mutants
+     - sign-off mutants, from the first landing whose bench passes
+     - CI
+   * - coverage
+     - sign-off coverage
+     - CI from RTL freeze
+   * - flow to global placement
+     - fails on an unconstrained endpoint, an unmatched constraint, an illegal
+       macro or an unconnected supply
+     - CI
+   * - early sign-off
+     - ``signoff run --early`` on the placed database
+     - CI
+   * - floorplan and scan targets
+     - own script on the placed design and the flow settings
+     - CI
+   * - full sign-off
+     - ``make signoff`` from a clean checkout to GDS, then ``signoff run``
+     - outside CI, hours
+   * - scan shift
+     - own simulation through every chain
+     - with the full sign-off
+   * - reset check
+     - own four-state simulation (Icarus), no control output unknown after reset
+     - with the full sign-off
+   * - hold report
+     - own script on hold-buffer area and on hold of cross-domain, SRAM-pin and
+       scan paths, per corner and mode
+     - with the full sign-off
+
+The protocol models have been run as shown above. The bench, mutants, coverage
+and sign-off checks have not been run yet, and their results will be kept in
+``runs/``.
