@@ -77,18 +77,18 @@ module rma_reasm #(
 );
 
     localparam KIND_CPLD      = 8'h4A;
-    localparam STATUS_HOST    = 4'd1;
-    localparam STATUS_FABRIC  = 4'd2;
-    localparam STATUS_TIMEOUT = 4'd3;
-    localparam STATUS_DOWN    = 4'd6;
+    localparam STATUS_HOST    = 3'd1;
+    localparam STATUS_FABRIC  = 3'd2;
+    localparam STATUS_TIMEOUT = 3'd3;
+    localparam STATUS_DOWN    = 3'd6;
 
     // Per-tag state, padded to 64 entries
     wire [63:0]  active;
     wire [63:0]  quarantine;
     wire [63:0]  port;
     wire [63:0]  ready;
-    wire [255:0] status;
-    wire [575:0] remaining;
+    wire [191:0] status;
+    wire [255:0] missing;
     wire [575:0] end_offset;
     wire [575:0] length;
     wire [383:0] next;
@@ -96,11 +96,11 @@ module rma_reasm #(
     // Completion update from the rotate stage
     reg       update_valid;
     reg [5:0] update_tag;
-    reg       update_remaining_write;
-    reg [8:0] update_remaining;
+    reg       update_missing_write;
+    reg [3:0] update_missing;
     reg       update_close;
     reg       update_fail;
-    reg [3:0] update_status;
+    reg [2:0] update_status;
     reg       update_quarantine_set;
     reg       update_quarantine_clear;
 
@@ -133,17 +133,22 @@ module rma_reasm #(
     wire        successful = (beat_kind == KIND_CPLD) & (beat_completion_status == 3'd0);
     wire        clean = successful & ~beat_poisoned & length_ok & (~ending | (surplus[8:2] == 7'd0));
     wire        ends = ~successful | ending;
-    wire [8:0]  this_bytes = ending ? byte_count[8:0] : payload;
+    wire [8:0]  after = ending ? 9'd0 : byte_count[8:0] - payload;
 
     // Look up the tag, with the update in flight
     wire [5:0] lookup = beat_tag[5:0];
     wire       lookup_bypass = update_valid & (update_tag == lookup);
 
-    wire       lookup_active = active[lookup] & ~(lookup_bypass & update_close);
+    // Take a timeout or port failure of this cycle, as the tag state only sees it next cycle
+    wire       lookup_failing = (timeout_valid & (timeout_tag[5:0] == lookup)) | (fail_fabric & port[lookup]);
+
+    wire       lookup_open = active[lookup] & ~(lookup_bypass & update_close);
+    wire       lookup_active = lookup_open & ~lookup_failing;
     wire       lookup_quarantine = lookup_bypass & update_quarantine_set ? 1'b1 :
-                                   lookup_bypass & update_quarantine_clear ? 1'b0 : quarantine[lookup];
-    wire [8:0] lookup_remaining = lookup_bypass & update_remaining_write ? update_remaining :
-                                  remaining[9*lookup +: 9];
+                                   lookup_bypass & update_quarantine_clear ? 1'b0 :
+                                   quarantine[lookup] | (lookup_failing & lookup_open);
+    wire [3:0] lookup_missing = lookup_bypass & update_missing_write ? update_missing :
+                                missing[4*lookup +: 4];
 
     // Decode registers
     reg         decode_valid;
@@ -156,7 +161,7 @@ module rma_reasm #(
     reg [6:0]   decode_lower;
     reg [6:0]   decode_length;
     reg [12:0]  decode_byte_count;
-    reg [8:0]   decode_this_bytes;
+    reg [8:0]   decode_after;
     reg         decode_clean;
     reg         decode_ending;
     reg         decode_ends;
@@ -165,7 +170,7 @@ module rma_reasm #(
     reg         decode_port;
     reg [8:0]   decode_end;
     reg [8:0]   decode_len;
-    reg [8:0]   decode_remaining;
+    reg [3:0]   decode_missing;
 
     always @(posedge clk) begin
         if (rst)
@@ -194,7 +199,7 @@ module rma_reasm #(
         decode_lower <= beat_lower;
         decode_length <= beat_length[6:0];
         decode_byte_count <= byte_count;
-        decode_this_bytes <= this_bytes;
+        decode_after <= after;
         decode_clean <= clean;
         decode_ending <= ending;
         decode_ends <= ends;
@@ -203,7 +208,7 @@ module rma_reasm #(
         decode_port <= port[lookup];
         decode_end <= end_offset[9*lookup +: 9];
         decode_len <= length[9*lookup +: 9];
-        decode_remaining <= lookup_remaining;
+        decode_missing <= lookup_missing;
     end
 
     // Rotate stage
@@ -213,7 +218,7 @@ module rma_reasm #(
     wire       tag_active = decode_active & ~(stage_bypass & update_close);
     wire       tag_quarantine = stage_bypass & update_quarantine_set ? 1'b1 :
                                 stage_bypass & update_quarantine_clear ? 1'b0 : decode_quarantine;
-    wire [8:0] tag_remaining = stage_bypass & update_remaining_write ? update_remaining : decode_remaining;
+    wire [3:0] tag_missing = stage_bypass & update_missing_write ? update_missing : decode_missing;
 
     // Classify the completion
     wire in_range = decode_tag < TAGS;
@@ -228,13 +233,32 @@ module rma_reasm #(
     wire [8:0] first = decode_end - decode_byte_count[8:0];
     wire       in_request = decode_byte_count <= {4'd0, decode_len};
     wire       lower_ok = decode_lower == first[6:0];
-    wire       start_ok = (decode_byte_count[8:0] == decode_len) | (first[4:0] == 5'd0);
-    wire [2:0] end_lane = first[4:2] + decode_length[2:0];
-    wire       end_ok = decode_ending | (end_lane == 3'd0);
-    wire       fits = decode_this_bytes <= tag_remaining;
-    wire [8:0] left_bytes = tag_remaining - decode_this_bytes;
+    wire       start_ok = (decode_byte_count[8:0] == decode_len) | (first[5:0] == 6'd0);
+    wire [8:0] stop = decode_end - decode_after;
+    wire       end_ok = decode_ending | (stop[5:0] == 6'd0);
+
+    // Mark the 64-byte blocks covered, by this completion and by the request at grant.
+    // Splits fall on 64-byte boundaries, so a block map counts the bytes exactly.
+    wire [3:0] covered;
+    wire [3:0] grant_blocks;
+    wire [8:0] grant_end = {1'b0, grant_offset} + grant_len;
+
+    genvar block;
+    generate
+        for (block = 0; block < 4; block = block + 1) begin : block_mark
+            localparam [2:0] INDEX = block;
+
+            assign covered[block] = ({1'b0, first[7:6]} <= INDEX) &
+                                    ((stop[8:6] > INDEX) | ((stop[8:6] == INDEX) & (stop[5:0] != 6'd0)));
+            assign grant_blocks[block] = ({1'b0, grant_offset[7:6]} <= INDEX) &
+                                         ((grant_end[8:6] > INDEX) | ((grant_end[8:6] == INDEX) & (grant_end[5:0] != 6'd0)));
+        end
+    endgenerate
+
+    wire       fits = (covered & ~tag_missing) == 4'd0;
+    wire [3:0] left_missing = tag_missing & ~covered;
     wire       well = decode_clean & ~decode_err & in_request & lower_ok & start_ok & end_ok & fits;
-    wire       completes = left_bytes == 9'd0;
+    wire       completes = left_missing == 4'd0;
     wire [7:0] lane_total = {5'd0, first[4:2]} + {1'b0, decode_length} + 8'd7;
     wire [3:0] beats = lane_total[6:3];
 
@@ -308,25 +332,44 @@ module rma_reasm #(
         end
     end
 
-    always @(posedge clk) begin
-        if (decode_valid & decode_host) begin
-            host_err <= current_err;
-            host_completes <= current_completes;
-            host_rotate <= current_rotate;
-            host_index <= current_index + 3'd1;
-            host_left <= current_left - {3'd0, current_left != 4'd0};
-            host_tag <= current_tag;
-            host_carry <= rotated[223:0];
-        end
-        if (decode_valid & ~decode_host) begin
-            fabric_err <= current_err;
-            fabric_completes <= current_completes;
-            fabric_rotate <= current_rotate;
-            fabric_index <= current_index + 3'd1;
-            fabric_left <= current_left - {3'd0, current_left != 4'd0};
-            fabric_tag <= current_tag;
-            fabric_carry <= rotated[223:0];
-        end
+    // Hold the state of each source between its beats
+    wire host_clock;
+    wire fabric_clock;
+
+    rma_clock_gate u_host_gate (
+        .clk       (clk),
+        .enable    (decode_valid & decode_host),
+        .reset     (1'b0),
+        .scan_en   (scan_en),
+        .gated_clk (host_clock)
+    );
+
+    rma_clock_gate u_fabric_gate (
+        .clk       (clk),
+        .enable    (decode_valid & ~decode_host),
+        .reset     (1'b0),
+        .scan_en   (scan_en),
+        .gated_clk (fabric_clock)
+    );
+
+    always @(posedge host_clock) begin
+        host_err <= current_err;
+        host_completes <= current_completes;
+        host_rotate <= current_rotate;
+        host_index <= current_index + 3'd1;
+        host_left <= current_left - {3'd0, current_left != 4'd0};
+        host_tag <= current_tag;
+        host_carry <= rotated[223:0];
+    end
+
+    always @(posedge fabric_clock) begin
+        fabric_err <= current_err;
+        fabric_completes <= current_completes;
+        fabric_rotate <= current_rotate;
+        fabric_index <= current_index + 3'd1;
+        fabric_left <= current_left - {3'd0, current_left != 4'd0};
+        fabric_tag <= current_tag;
+        fabric_carry <= rotated[223:0];
     end
 
     // Build the state update
@@ -352,8 +395,8 @@ module rma_reasm #(
 
     always @(posedge clk) begin
         update_tag <= current_tag;
-        update_remaining_write <= start_accept & well;
-        update_remaining <= left_bytes;
+        update_missing_write <= start_accept & well;
+        update_missing <= left_missing;
         update_close <= fail_any | (start_accept & well & completes);
         update_fail <= fail_any;
         update_status <= decode_host ? STATUS_HOST : STATUS_FABRIC;
@@ -417,7 +460,7 @@ module rma_reasm #(
     wire [255:0] bank0_write_data = main_bank ? {32'd0, write_left_data} : write_main_data;
     wire [255:0] bank1_write_data = main_bank ? write_main_data : {32'd0, write_left_data};
 
-    // Give free banks to the release reads
+    // Give one release read per cycle a free bank, taking turns
     wire       put_read_request;
     wire       put_read_bank;
     wire [7:0] put_read_addr;
@@ -426,19 +469,24 @@ module rma_reasm #(
     wire [7:0] get_read_addr;
     reg        read_turn_get;
 
-    wire put_bank_free = put_read_bank ? ~bank1_write : ~bank0_write;
-    wire get_bank_free = get_read_bank ? ~bank1_write : ~bank0_write;
-    wire read_clash = put_read_request & get_read_request & (put_read_bank == get_read_bank);
+    wire put_read_can = put_read_request & (put_read_bank ? ~bank1_write : ~bank0_write);
+    wire get_read_can = get_read_request & (get_read_bank ? ~bank1_write : ~bank0_write);
 
-    wire put_read_grant = put_read_request & put_bank_free & ~(read_clash & read_turn_get);
-    wire get_read_grant = get_read_request & get_bank_free & ~(read_clash & ~read_turn_get);
+    wire put_read_grant = put_read_can & (~get_read_can | ~read_turn_get);
+    wire get_read_grant = get_read_can & (~put_read_can | read_turn_get);
 
     always @(posedge clk) begin
         if (rst)
             read_turn_get <= 1'b0;
-        else if (read_clash & put_bank_free)
-            read_turn_get <= ~read_turn_get;
+        else if (put_read_grant | get_read_grant)
+            read_turn_get <= put_read_grant;
     end
+
+    // Track the bank of the read through the memory latency
+    reg [2:0] read_bank_delay;
+
+    always @(posedge clk)
+        read_bank_delay <= {read_bank_delay[1:0], get_read_grant ? get_read_bank : put_read_bank};
 
     wire bank0_put_read = put_read_grant & ~put_read_bank;
     wire bank0_get_read = get_read_grant & ~get_read_bank;
@@ -504,6 +552,7 @@ module rma_reasm #(
     // Buffer memories
     wire [255:0] bank0_rdata;
     wire [255:0] bank1_rdata;
+    wire [255:0] read_data = read_bank_delay[2] ? bank1_rdata : bank0_rdata;
 
     rma_sram_256x128 u_bank0_lo (
         .clk   (clk),
@@ -552,6 +601,7 @@ module rma_reasm #(
     wire       put_pop;
     wire       get_pop;
 
+
     wire put_append = grant_valid & ~grant_get;
     wire get_append = grant_valid & grant_get;
 
@@ -584,6 +634,23 @@ module rma_reasm #(
         else if ((get_count == 7'd0) | get_pop)
             get_head <= grant_tag[5:0];
     end
+
+    // Hold a failed slot while beats of its tag are in the completion path
+    wire [5:0] decode_tag_low = decode_tag[5:0];
+
+    wire put_head_in_path = (decode_valid & decode_sop & (decode_tag_low == put_head)) |
+                            (host_write & (host_tag == put_head)) |
+                            (fabric_write & (fabric_tag == put_head)) |
+                            ((write_main_valid | write_left_valid) & (write_tag == put_head)) |
+                            (update_valid & (update_tag == put_head));
+    wire get_head_in_path = (decode_valid & decode_sop & (decode_tag_low == get_head)) |
+                            (host_write & (host_tag == get_head)) |
+                            (fabric_write & (fabric_tag == get_head)) |
+                            ((write_main_valid | write_left_valid) & (write_tag == get_head)) |
+                            (update_valid & (update_tag == get_head));
+
+    wire put_head_ready = ready[put_head] & ~put_head_in_path;
+    wire get_head_ready = ready[get_head] & ~get_head_in_path;
 
     // Context reads, shared by both directions
 
@@ -619,6 +686,11 @@ module rma_reasm #(
     wire put_context_arrive = context_wait[1] & ~context_wait_get[1];
     wire get_context_arrive = context_wait[1] & context_wait_get[1];
 
+    // Look up the chunk geometry as the context arrives. The head waits for it, so it is still in place.
+    wire [5:0] context_tag    = context_wait_get[1] ? get_head : put_head;
+    wire [8:0] context_length = length[9*context_tag +: 9];
+    wire [8:0] context_end    = end_offset[9*context_tag +: 9];
+
     // Release, puts toward the fabric and gets toward the host
 
     wire [5:0] put_release_tag;
@@ -633,21 +705,20 @@ module rma_reasm #(
         .scan_en         (scan_en),
         .head_valid      (put_count != 7'd0),
         .head_tag        (put_head),
-        .head_ready      (ready[put_head]),
-        .head_status     (status[4*put_head +: 4]),
-        .head_length     (length[9*put_head +: 9]),
-        .head_end        (end_offset[9*put_head +: 9]),
+        .head_ready      (put_head_ready),
+        .head_status     ({1'b0, status[3*put_head +: 3]}),
         .head_pop        (put_pop),
         .context_request (put_context_request),
         .context_grant   (put_context_grant),
         .context_arrive  (put_context_arrive),
         .context_data    (ctx_read_data),
+        .context_length  (context_length),
+        .context_end     (context_end),
         .read_request    (put_read_request),
         .read_bank       (put_read_bank),
         .read_addr       (put_read_addr),
         .read_grant      (put_read_grant),
-        .bank0_data      (bank0_rdata),
-        .bank1_data      (bank1_rdata),
+        .read_data       (read_data),
         .release_valid   (release_put_valid),
         .release_tag     (put_release_tag),
         .wr_valid        (fwr_valid),
@@ -670,21 +741,20 @@ module rma_reasm #(
         .scan_en         (scan_en),
         .head_valid      (get_count != 7'd0),
         .head_tag        (get_head),
-        .head_ready      (ready[get_head]),
-        .head_status     (status[4*get_head +: 4]),
-        .head_length     (length[9*get_head +: 9]),
-        .head_end        (end_offset[9*get_head +: 9]),
+        .head_ready      (get_head_ready),
+        .head_status     ({1'b0, status[3*get_head +: 3]}),
         .head_pop        (get_pop),
         .context_request (get_context_request),
         .context_grant   (get_context_grant),
         .context_arrive  (get_context_arrive),
         .context_data    (ctx_read_data),
+        .context_length  (context_length),
+        .context_end     (context_end),
         .read_request    (get_read_request),
         .read_bank       (get_read_bank),
         .read_addr       (get_read_addr),
         .read_grant      (get_read_grant),
-        .bank0_data      (bank0_rdata),
-        .bank1_data      (bank1_rdata),
+        .read_data       (read_data),
         .release_valid   (release_get_valid),
         .release_tag     (get_release_tag),
         .wr_valid        (hwr_valid),
@@ -711,16 +781,17 @@ module rma_reasm #(
                 reg       quarantine_bit;
                 reg       port_bit;
                 reg       ready_bit;
-                reg [3:0] status_code;
-                reg [8:0] remaining_bytes;
+                reg [2:0] status_code;
+                reg [3:0] missing_blocks;
                 reg [8:0] end_byte;
                 reg [8:0] length_bytes;
                 reg [5:0] next_tag;
 
                 wire grant_hit   = grant_valid & (grant_tag[5:0] == tag);
                 wire update_hit  = update_valid & (update_tag == tag);
-                wire timeout_hit = timeout_valid & (timeout_tag[5:0] == tag) & active_bit;
-                wire down_hit    = fail_fabric & port_bit & active_bit;
+                wire close_hit   = update_hit & update_close;
+                wire timeout_hit = timeout_valid & (timeout_tag[5:0] == tag) & active_bit & ~close_hit;
+                wire down_hit    = fail_fabric & port_bit & active_bit & ~close_hit;
                 wire land_hit    = write_land & (write_tag == tag);
                 wire fail_hit    = (update_hit & update_fail) | timeout_hit | down_hit;
 
@@ -734,7 +805,7 @@ module rma_reasm #(
                         quarantine_bit <= 1'b0;
                         ready_bit <= grant_status != 4'd0;
                     end else begin
-                        if ((update_hit & update_close) | timeout_hit | down_hit)
+                        if (close_hit | timeout_hit | down_hit)
                             active_bit <= 1'b0;
 
                         if ((update_hit & update_quarantine_set) | timeout_hit | down_hit)
@@ -749,16 +820,13 @@ module rma_reasm #(
 
                 always @(posedge clk) begin
                     if (grant_hit) begin
-                        port_bit <= grant_get;
-                        status_code <= grant_status;
-                        remaining_bytes <= grant_len;
-                        end_byte <= {1'b0, grant_offset} + grant_len;
-                        length_bytes <= grant_len;
+                        status_code <= grant_status[2:0];
+                        missing_blocks <= grant_blocks;
                     end else begin
-                        if (update_hit & update_remaining_write)
-                            remaining_bytes <= update_remaining;
+                        if (update_hit & update_missing_write)
+                            missing_blocks <= update_missing;
 
-                        if (status_code == 4'd0) begin
+                        if (status_code == 3'd0) begin
                             if (update_hit & update_fail)
                                 status_code <= update_status;
                             else if (timeout_hit)
@@ -767,17 +835,44 @@ module rma_reasm #(
                                 status_code <= STATUS_DOWN;
                         end
                     end
-
-                    if (link & (link_tag == tag))
-                        next_tag <= grant_tag[5:0];
                 end
+
+                // Gate the fields that only a grant or a link writes
+                wire link_hit = link & (link_tag == tag);
+                wire grant_clock;
+                wire link_clock;
+
+                rma_clock_gate u_grant_gate (
+                    .clk       (clk),
+                    .enable    (grant_hit),
+                    .reset     (1'b0),
+                    .scan_en   (scan_en),
+                    .gated_clk (grant_clock)
+                );
+
+                rma_clock_gate u_link_gate (
+                    .clk       (clk),
+                    .enable    (link_hit),
+                    .reset     (1'b0),
+                    .scan_en   (scan_en),
+                    .gated_clk (link_clock)
+                );
+
+                always @(posedge grant_clock) begin
+                    port_bit <= grant_get;
+                    end_byte <= grant_end;
+                    length_bytes <= grant_len;
+                end
+
+                always @(posedge link_clock)
+                    next_tag <= grant_tag[5:0];
 
                 assign active[tag] = active_bit;
                 assign quarantine[tag] = quarantine_bit;
                 assign port[tag] = port_bit;
                 assign ready[tag] = ready_bit;
-                assign status[4*tag +: 4] = status_code;
-                assign remaining[9*tag +: 9] = remaining_bytes;
+                assign status[3*tag +: 3] = status_code;
+                assign missing[4*tag +: 4] = missing_blocks;
                 assign end_offset[9*tag +: 9] = end_byte;
                 assign length[9*tag +: 9] = length_bytes;
                 assign next[6*tag +: 6] = next_tag;
@@ -786,8 +881,8 @@ module rma_reasm #(
                 assign quarantine[tag] = 1'b0;
                 assign port[tag] = 1'b0;
                 assign ready[tag] = 1'b0;
-                assign status[4*tag +: 4] = 4'd0;
-                assign remaining[9*tag +: 9] = 9'd0;
+                assign status[3*tag +: 3] = 3'd0;
+                assign missing[4*tag +: 4] = 4'd0;
                 assign end_offset[9*tag +: 9] = 9'd0;
                 assign length[9*tag +: 9] = 9'd0;
                 assign next[6*tag +: 6] = 6'd0;

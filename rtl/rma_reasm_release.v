@@ -9,21 +9,20 @@ module rma_reasm_release (
     input  [5:0]   head_tag,
     input          head_ready,
     input  [3:0]   head_status,
-    input  [8:0]   head_length,
-    input  [8:0]   head_end,
     output         head_pop,
 
     output         context_request,
     input          context_grant,
     input          context_arrive,
     input  [57:0]  context_data,
+    input  [8:0]   context_length,
+    input  [8:0]   context_end,
 
     output         read_request,
     output         read_bank,
     output [7:0]   read_addr,
     input          read_grant,
-    input  [255:0] bank0_data,
-    input  [255:0] bank1_data,
+    input  [255:0] read_data,
 
     output reg     release_valid,
     output reg [5:0] release_tag,
@@ -51,11 +50,14 @@ module rma_reasm_release (
     localparam STEP_MARKER = 2'd1;
     localparam STEP_SKIP   = 2'd2;
 
-    localparam DEPTH = 5;
+    localparam DEPTH   = 4;
+    localparam HEADERS = 2;
 
     // Context fetch for the list head
     reg [1:0]  context_state;
     reg [57:0] context_raw;
+    reg [8:0]  head_length;
+    reg [8:0]  head_end;
 
     wire load;
 
@@ -74,9 +76,13 @@ module rma_reasm_release (
             context_state <= CONTEXT_PREPARED;
     end
 
-    always @(posedge clk)
-        if ((context_state == CONTEXT_WAIT) & context_arrive)
+    always @(posedge clk) begin
+        if ((context_state == CONTEXT_WAIT) & context_arrive) begin
             context_raw <= context_data;
+            head_length <= context_length;
+            head_end <= context_end;
+        end
+    end
 
     // Chunk geometry
     wire [47:0] destination = context_raw[47:0];
@@ -91,7 +97,6 @@ module rma_reasm_release (
     reg  [7:0]  prepared_second_start;
     reg  [7:0]  prepared_second_end;
     reg  [8:0]  prepared_second_len;
-    reg  [47:0] prepared_second_addr;
     reg         prepared_split;
     reg  [2:0]  prepared_first_beat;
 
@@ -103,7 +108,6 @@ module rma_reasm_release (
             prepared_second_start <= start + first_len[7:0];
             prepared_second_end <= head_end[7:0] - 8'd1;
             prepared_second_len <= head_length - first_len;
-            prepared_second_addr <= {destination[47:8] + 40'd1, 8'h00};
             prepared_split <= split;
             prepared_first_beat <= start[7:5];
         end
@@ -122,7 +126,6 @@ module rma_reasm_release (
     reg [7:0]   second_start;
     reg [7:0]   second_end;
     reg [8:0]   second_len;
-    reg [47:0]  second_addr;
     reg         start_pending;
     reg         none_read;
     reg [2:0]   last_read;
@@ -149,16 +152,22 @@ module rma_reasm_release (
     wire needs_read  = data_step & (none_read | (high_beat != last_read));
     wire emits       = (data_step & ~prefetch) | (kind == STEP_MARKER);
 
-    // Output credit
+    // Output credit, for beats and for headers
     reg  [2:0] pending;
-    wire       pop       = wr_valid & wr_ready;
-    wire       credit_ok = (pending != DEPTH) | pop;
+    reg  [1:0] headers_pending;
+    wire       pop         = wr_valid & wr_ready;
+    wire       header_pop  = pop & wr_eop;
+    wire       marker_step = kind == STEP_MARKER;
+    wire       item_start  = start_pending | marker_step;
+    wire       credit_ok   = (pending != DEPTH) | pop;
+    wire       header_ok   = (headers_pending != HEADERS) | header_pop;
+    wire       output_room = ~emits | (credit_ok & (~item_start | header_ok));
 
-    assign read_request = active & needs_read & (~emits | credit_ok);
+    assign read_request = active & needs_read & output_room;
     assign read_bank    = read_beat[0];
     assign read_addr    = {tag, read_beat[2:1]};
 
-    wire go = active & (~emits | credit_ok) & (~needs_read | read_grant);
+    wire go = active & output_room & (~needs_read | read_grant);
 
     wire chunk_done  = go & ((kind != STEP_DATA) | (~prefetch & data_last & ~last));
     wire to_marker   = go & data_step & ~prefetch & data_last & last;
@@ -205,7 +214,6 @@ module rma_reasm_release (
             second_start <= prepared_second_start;
             second_end <= prepared_second_end;
             second_len <= prepared_second_len;
-            second_addr <= prepared_second_addr;
             start_pending <= 1'b1;
             none_read <= 1'b1;
             first_beat <= prepared_first_beat;
@@ -228,7 +236,7 @@ module rma_reasm_release (
                     start_pending <= 1'b1;
                     position <= {2'b00, second_start};
                     end_position <= second_end;
-                    addr <= second_addr;
+                    addr <= {addr[47:8] + 40'd1, 8'h00};
                     len <= second_len;
                 end
             end
@@ -253,73 +261,116 @@ module rma_reasm_release (
         if (release_now)
             release_tag <= tag;
 
-    // Token pipeline through the memory read
-    reg [3:0]  token_valid;
-    reg [2:0]  token_read;
-    reg [2:0]  token_bank;
-    reg [3:0]  token_emit;
-    reg [78:0] token_fields_1;
-    reg [78:0] token_fields_2;
-    reg [78:0] token_fields_3;
-    reg [78:0] token_fields_4;
+    // Header queue, one entry per write or marker
+    wire header_push = go & emits & item_start;
 
-    wire marker_step = kind == STEP_MARKER;
-    wire issue       = go & (needs_read | emits);
+    reg  header_write_pointer;
+    reg  header_read_pointer;
+    wire [139:0] header_entries;
 
-    wire [78:0] step_fields = {marker_step, lag, position[4:0], start_pending | marker_step,
-                               write_last | marker_step, addr, len, queue, slot, descriptor_status, irq};
+    genvar entry;
+    generate
+        for (entry = 0; entry < HEADERS; entry = entry + 1) begin : header_entry
+            wire       entry_clock;
+            reg [69:0] fields;
+
+            rma_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (header_push & (header_write_pointer == entry)),
+                .reset     (1'b0),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clock)
+            );
+
+            always @(posedge entry_clock)
+                fields <= {addr, len, queue, slot, descriptor_status, irq};
+
+            assign header_entries[70*entry +: 70] = fields;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
-            token_valid <= 4'd0;
+            header_write_pointer <= 1'b0;
+            header_read_pointer <= 1'b0;
+            headers_pending <= 2'd0;
         end else begin
-            token_valid <= {token_valid[2:0], issue};
+            header_write_pointer <= header_write_pointer ^ header_push;
+            header_read_pointer <= header_read_pointer ^ header_pop;
+            headers_pending <= headers_pending + {1'b0, header_push} - {1'b0, header_pop};
+        end
+    end
+
+    // Token pipeline through the memory read
+    reg [2:0] token_valid;
+    reg [2:0] token_read;
+    reg [2:0] token_emit;
+    reg [8:0] token_fields_1;
+    reg [8:0] token_fields_2;
+    reg [8:0] token_fields_3;
+
+    wire issue = go & (needs_read | emits);
+
+    wire [8:0] step_fields = {marker_step, lag, position[4:0], item_start, write_last | marker_step};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            token_valid <= 3'd0;
+        end else begin
+            token_valid <= {token_valid[1:0], issue};
         end
     end
 
     always @(posedge clk) begin
         token_read <= {token_read[1:0], needs_read};
-        token_bank <= {token_bank[1:0], read_beat[0]};
-        token_emit <= {token_emit[2:0], emits};
+        token_emit <= {token_emit[1:0], emits};
         token_fields_1 <= step_fields;
         token_fields_2 <= token_fields_1;
         token_fields_3 <= token_fields_2;
-        token_fields_4 <= token_fields_3;
     end
 
-    // Two-beat window, shifted in as the read data arrives
-    reg [255:0] window_last;
-    reg [255:0] window_prev;
+    // Take the read data beside the last beat read.
+    // A data beat that spans two source beats always reads the upper one in its own step,
+    // so the lower one is the last beat read and one beat of history is enough.
+    reg  [255:0] window_last;
 
-    always @(posedge clk) begin
-        if (token_valid[2] & token_read[2]) begin
-            window_prev <= window_last;
-            window_last <= token_bank[2] ? bank1_data : bank0_data;
-        end
-    end
+    wire [8:0]   out_fields = token_fields_3;
+    wire         out_lag    = out_fields[7];
+    wire [4:0]   out_shift  = out_fields[6:2];
+    wire [255:0] upper      = token_read[2] ? read_data : window_last;
+    wire [255:0] lower      = token_read[2] & ~out_lag ? read_data : window_last;
+    wire         shift_in   = token_valid[2] & token_read[2];
+    wire         window_clock;
+
+    rma_clock_gate u_window_gate (
+        .clk       (clk),
+        .enable    (shift_in),
+        .reset     (1'b0),
+        .scan_en   (scan_en),
+        .gated_clk (window_clock)
+    );
+
+    always @(posedge window_clock)
+        window_last <= read_data;
 
     // Funnel shift to the destination alignment
-    wire [78:0]  out_fields = token_fields_4;
-    wire         out_lag    = out_fields[77];
-    wire [4:0]   out_shift  = out_fields[76:72];
-    wire [511:0] window     = {window_last, out_lag ? window_prev : window_last};
-    wire [511:0] shifted    = window >> {out_shift, 3'b000};
-    wire         out_write  = token_valid[3] & token_emit[3];
+    wire [511:0] window  = {upper, lower};
+    wire [511:0] shifted = window >> {out_shift, 3'b000};
+    wire         out_write = token_valid[2] & token_emit[2];
 
     // Output queue
-    reg [2:0] write_pointer;
-    reg [2:0] read_pointer;
+    reg [1:0] write_pointer;
+    reg [1:0] read_pointer;
     reg [2:0] count;
 
     wire [DEPTH*256-1:0] entry_data;
-    wire [DEPTH*73-1:0]  entry_fields;
+    wire [DEPTH*3-1:0]   entry_flags;
 
-    genvar entry;
     generate
         for (entry = 0; entry < DEPTH; entry = entry + 1) begin : output_entry
             wire        entry_clock;
             reg [255:0] data;
-            reg [72:0]  fields;
+            reg [2:0]   flags;
 
             rma_clock_gate u_gate (
                 .clk       (clk),
@@ -331,42 +382,41 @@ module rma_reasm_release (
 
             always @(posedge entry_clock) begin
                 data <= shifted[255:0];
-                fields <= {out_fields[78], out_fields[71:0]};
+                flags <= {out_fields[8], out_fields[1:0]};
             end
 
             assign entry_data[256*entry +: 256] = data;
-            assign entry_fields[73*entry +: 73] = fields;
+            assign entry_flags[3*entry +: 3] = flags;
         end
     endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
-            write_pointer <= 3'd0;
-            read_pointer <= 3'd0;
+            write_pointer <= 2'd0;
+            read_pointer <= 2'd0;
             count <= 3'd0;
             pending <= 3'd0;
         end else begin
-            if (out_write)
-                write_pointer <= (write_pointer == DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
-            if (pop)
-                read_pointer <= (read_pointer == DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
+            write_pointer <= write_pointer + {1'b0, out_write};
+            read_pointer <= read_pointer + {1'b0, pop};
             count <= count + {2'b00, out_write} - {2'b00, pop};
             pending <= pending + {2'b00, go & emits} - {2'b00, pop};
         end
     end
 
-    wire [72:0] head_fields = entry_fields[73*read_pointer +: 73];
+    wire [2:0]  head_flags  = entry_flags[3*read_pointer +: 3];
+    wire [69:0] head_header = header_read_pointer ? header_entries[139:70] : header_entries[69:0];
 
     assign wr_valid  = count != 3'd0;
     assign wr_data   = entry_data[256*read_pointer +: 256];
-    assign wr_marker = head_fields[72];
-    assign wr_sop    = head_fields[71];
-    assign wr_eop    = head_fields[70];
-    assign wr_addr   = head_fields[69:22];
-    assign wr_len    = head_fields[21:13];
-    assign wr_queue  = head_fields[12:9];
-    assign wr_slot   = head_fields[8:5];
-    assign wr_status = head_fields[4:1];
-    assign wr_irq    = head_fields[0];
+    assign wr_marker = head_flags[2];
+    assign wr_sop    = head_flags[1];
+    assign wr_eop    = head_flags[0];
+    assign wr_addr   = head_header[69:22];
+    assign wr_len    = head_header[21:13];
+    assign wr_queue  = head_header[12:9];
+    assign wr_slot   = head_header[8:5];
+    assign wr_status = head_header[4:1];
+    assign wr_irq    = head_header[0];
 
 endmodule
