@@ -132,7 +132,6 @@ module rma_reasm #(
     wire [8:0]  surplus = payload - byte_count[8:0];
     wire        successful = (beat_kind == KIND_CPLD) & (beat_completion_status == 3'd0);
     wire        clean = successful & ~beat_poisoned & length_ok & (~ending | (surplus[8:2] == 7'd0));
-    wire        ends = ~successful | ending;
     wire [8:0]  after = ending ? 9'd0 : byte_count[8:0] - payload;
 
     // Look up the tag, with the update in flight
@@ -142,11 +141,14 @@ module rma_reasm #(
     // Take a timeout or port failure of this cycle, as the tag state only sees it next cycle
     wire       lookup_failing = (timeout_valid & (timeout_tag[5:0] == lookup)) | (fail_fabric & port[lookup]);
 
+    // Drop a completion that meets the grant of its tag, as it belongs to the read before.
+    wire       lookup_granted = grant_valid & (grant_tag[5:0] == lookup);
     wire       lookup_open = active[lookup] & ~(lookup_bypass & update_close);
-    wire       lookup_active = lookup_open & ~lookup_failing;
-    wire       lookup_quarantine = lookup_bypass & update_quarantine_set ? 1'b1 :
-                                   lookup_bypass & update_quarantine_clear ? 1'b0 :
-                                   quarantine[lookup] | (lookup_failing & lookup_open);
+    wire       lookup_active = lookup_open & ~lookup_failing & ~lookup_granted;
+    wire       lookup_held = lookup_bypass & update_quarantine_set ? 1'b1 :
+                             lookup_bypass & update_quarantine_clear ? 1'b0 :
+                             quarantine[lookup] | (lookup_failing & lookup_open);
+    wire       lookup_quarantine = lookup_held & ~lookup_granted;
     wire [3:0] lookup_missing = lookup_bypass & update_missing_write ? update_missing :
                                 missing[4*lookup +: 4];
 
@@ -164,7 +166,6 @@ module rma_reasm #(
     reg [8:0]   decode_after;
     reg         decode_clean;
     reg         decode_ending;
-    reg         decode_ends;
     reg         decode_active;
     reg         decode_quarantine;
     reg         decode_port;
@@ -202,7 +203,6 @@ module rma_reasm #(
         decode_after <= after;
         decode_clean <= clean;
         decode_ending <= ending;
-        decode_ends <= ends;
         decode_active <= lookup_active;
         decode_quarantine <= lookup_quarantine;
         decode_port <= port[lookup];
@@ -215,9 +215,11 @@ module rma_reasm #(
 
     // Apply the update of the previous completion of this tag
     wire       stage_bypass = update_valid & (update_tag == decode_tag[5:0]);
-    wire       tag_active = decode_active & ~(stage_bypass & update_close);
-    wire       tag_quarantine = stage_bypass & update_quarantine_set ? 1'b1 :
-                                stage_bypass & update_quarantine_clear ? 1'b0 : decode_quarantine;
+    wire       stage_granted = grant_valid & (grant_tag[5:0] == decode_tag[5:0]);
+    wire       tag_active = decode_active & ~(stage_bypass & update_close) & ~stage_granted;
+    wire       stage_held = stage_bypass & update_quarantine_set ? 1'b1 :
+                            stage_bypass & update_quarantine_clear ? 1'b0 : decode_quarantine;
+    wire       tag_quarantine = stage_held & ~stage_granted;
     wire [3:0] tag_missing = stage_bypass & update_missing_write ? update_missing : decode_missing;
 
     // Classify the completion
@@ -240,6 +242,7 @@ module rma_reasm #(
     // Mark the 64-byte blocks covered, by this completion and by the request at grant.
     // Splits fall on 64-byte boundaries, so a block map counts the bytes exactly.
     wire [3:0] covered;
+    wire [3:0] rest;
     wire [3:0] grant_blocks;
     wire [8:0] grant_end = {1'b0, grant_offset} + grant_len;
 
@@ -250,14 +253,18 @@ module rma_reasm #(
 
             assign covered[block] = ({1'b0, first[7:6]} <= INDEX) &
                                     ((stop[8:6] > INDEX) | ((stop[8:6] == INDEX) & (stop[5:0] != 6'd0)));
+            assign rest[block] = ~in_request | ({1'b0, first[7:6]} <= INDEX);
             assign grant_blocks[block] = ({1'b0, grant_offset[7:6]} <= INDEX) &
                                          ((grant_end[8:6] > INDEX) | ((grant_end[8:6] == INDEX) & (grant_end[5:0] != 6'd0)));
         end
     endgenerate
 
+    // Count an error completion as every byte from its first to the end of the request
     wire       fits = (covered & ~tag_missing) == 4'd0;
-    wire [3:0] left_missing = tag_missing & ~covered;
-    wire       well = decode_clean & ~decode_err & in_request & lower_ok & start_ok & end_ok & fits;
+    wire       sound = decode_clean & ~decode_err & in_request & lower_ok & start_ok & end_ok;
+    wire       well = sound & fits;
+    wire [3:0] left_missing = tag_missing & ~(sound ? covered : rest);
+    wire [3:0] rest_missing = tag_missing & ~rest;
     wire       completes = left_missing == 4'd0;
     wire [7:0] lane_total = {5'd0, first[4:2]} + {1'b0, decode_length} + 8'd7;
     wire [3:0] beats = lane_total[6:3];
@@ -266,6 +273,7 @@ module rma_reasm #(
     reg         host_write;
     reg         host_err;
     reg         host_completes;
+    reg [3:0]   host_rest;
     reg [2:0]   host_rotate;
     reg [2:0]   host_index;
     reg [3:0]   host_left;
@@ -274,6 +282,7 @@ module rma_reasm #(
     reg         fabric_write;
     reg         fabric_err;
     reg         fabric_completes;
+    reg [3:0]   fabric_rest;
     reg [2:0]   fabric_rotate;
     reg [2:0]   fabric_index;
     reg [3:0]   fabric_left;
@@ -284,6 +293,8 @@ module rma_reasm #(
                                  decode_host ? host_write : fabric_write;
     wire         current_completes = decode_sop ? completes :
                                      decode_host ? host_completes : fabric_completes;
+    wire [3:0]   current_rest = decode_sop ? rest_missing :
+                                decode_host ? host_rest : fabric_rest;
     wire         current_err = decode_err | (~decode_sop & (decode_host ? host_err : fabric_err));
     wire [2:0]   current_rotate = decode_sop ? decode_lower[4:2] :
                                   decode_host ? host_rotate : fabric_rotate;
@@ -355,6 +366,7 @@ module rma_reasm #(
     always @(posedge host_clock) begin
         host_err <= current_err;
         host_completes <= current_completes;
+        host_rest <= current_rest;
         host_rotate <= current_rotate;
         host_index <= current_index + 3'd1;
         host_left <= current_left - {3'd0, current_left != 4'd0};
@@ -365,6 +377,7 @@ module rma_reasm #(
     always @(posedge fabric_clock) begin
         fabric_err <= current_err;
         fabric_completes <= current_completes;
+        fabric_rest <= current_rest;
         fabric_rotate <= current_rotate;
         fabric_index <= current_index + 3'd1;
         fabric_left <= current_left - {3'd0, current_left != 4'd0};
@@ -375,9 +388,11 @@ module rma_reasm #(
     // Build the state update
     wire start_accept = start_beat & accept;
     wire start_fail = start_accept & ~well;
+    wire start_held = start_beat & held;
     wire fail_any = start_fail | late_fail;
-    wire still_open = start_fail ? ~decode_ends : ~current_completes;
-    wire held_end = start_beat & held & decode_ends;
+    wire rest_open = current_rest != 4'd0;
+    wire still_open = late_fail ? rest_open : ~completes;
+    wire held_end = start_held & completes;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -386,7 +401,7 @@ module rma_reasm #(
             count_cpl_unexpected <= 1'b0;
             count_cpl_wrong_port <= 1'b0;
         end else begin
-            update_valid <= fail_any | start_accept | held_end;
+            update_valid <= fail_any | start_accept | start_held;
             cpl_done_valid <= (start_accept & (~well | completes)) | (late_fail & ~current_completes) | held_end;
             count_cpl_unexpected <= start_beat & ~accept & ~wrong_port;
             count_cpl_wrong_port <= start_beat & wrong_port;
@@ -395,8 +410,8 @@ module rma_reasm #(
 
     always @(posedge clk) begin
         update_tag <= current_tag;
-        update_missing_write <= start_accept & well;
-        update_missing <= left_missing;
+        update_missing_write <= start_accept | start_held | late_fail;
+        update_missing <= late_fail ? current_rest : left_missing;
         update_close <= fail_any | (start_accept & well & completes);
         update_fail <= fail_any;
         update_status <= decode_host ? STATUS_HOST : STATUS_FABRIC;

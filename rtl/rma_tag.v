@@ -306,29 +306,40 @@ module rma_tag #(
 
     // Epoch prescaler, one eighth of the timeout
     reg [18:0] epoch_count;
-    reg        settling;
-    reg [4:0]  settle_ticks;
+    reg [15:0] epoch_timeout;
 
+    wire [15:0] timeout_value = (cpl_timeout == 16'd0) ? 16'd1 : cpl_timeout;
+    wire        timeout_changed = timeout_value != epoch_timeout;
     wire        tick = epoch_count == 19'd0;
-    wire [15:0] epoch_timeout = settling ? RESET_TIMEOUT : cpl_timeout;
 
-    always @(posedge clk) begin
-        if (rst)
-            epoch_count <= 19'd0;
-        else if (tick)
-            epoch_count <= {epoch_timeout - 16'd1, 3'b111};
-        else
-            epoch_count <= epoch_count - 19'd1;
-    end
-
-    // Hold the reset timeout until the drain after reset ends, even if it is rewritten.
+    // Restart the epoch when the timeout is rewritten, so no read waits out an old, longer epoch.
     always @(posedge clk) begin
         if (rst) begin
+            epoch_count <= {RESET_TIMEOUT - 16'd1, 3'b111};
+            epoch_timeout <= RESET_TIMEOUT;
+        end else begin
+            epoch_timeout <= timeout_value;
+            if (tick | timeout_changed)
+                epoch_count <= {timeout_value - 16'd1, 3'b111};
+            else
+                epoch_count <= epoch_count - 19'd1;
+        end
+    end
+
+    // Count the reset quarantine apart from the timeout
+    reg [14:0] settle_count;
+    reg        settling;
+
+    wire settle_done = settling & (settle_count == 15'h7FFF);
+    wire age_tick    = tick & ~settling;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            settle_count <= 15'd0;
             settling <= 1'b1;
-            settle_ticks <= 5'd0;
-        end else if (settling & tick) begin
-            settle_ticks <= settle_ticks + 5'd1;
-            if (settle_ticks == AGE_DRAIN)
+        end else if (settling) begin
+            settle_count <= settle_count + 15'd1;
+            if (settle_done)
                 settling <= 1'b0;
         end
     end
@@ -378,11 +389,11 @@ module rma_tag #(
             wire open_hit    = event_hit & cpl_done_open & running_bit & ~draining_bit;
             wire fabric_hit  = fabric_drop & fabric_bit & running_bit & ~draining_bit;
             wire report_hit  = report_now & (report_tag == tag);
-            wire expire_hit  = tick & running_bit & ~draining_bit & (age == AGE_TIMEOUT);
-            wire drain_hit   = tick & draining_bit & (age == AGE_DRAIN);
+            wire expire_hit  = age_tick & running_bit & ~draining_bit & (age == AGE_TIMEOUT);
+            wire drain_hit   = draining_bit & ((age_tick & (age == AGE_DRAIN)) | settle_done);
             wire free_hit    = busy_bit & ~running_bit & (released_bit | release_hit);
 
-            // Tags leave reset quarantined, so the drain runs on the reset timeout.
+            // Tags leave reset quarantined until the reset drain ends.
             always @(posedge clk) begin
                 if (rst) begin
                     busy_bit <= 1'b1;
@@ -418,7 +429,7 @@ module rma_tag #(
                     end else if (drain_hit) begin
                         running_bit <= 1'b0;
                         draining_bit <= 1'b0;
-                    end else if (tick & running_bit) begin
+                    end else if (age_tick & running_bit) begin
                         age <= age + 5'd1;
                     end
 
