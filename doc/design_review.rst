@@ -8,8 +8,8 @@ case. The plan was then corrected, and the specification holds the result. A
 second review of the corrected plan followed, on resets and on the tag protocol.
 
 Each row gives the failing case, its severity, the fix or the reason for none,
-and the test or run that covers it. A bench case that has no run name yet is
-marked "test: to be named", with the stimulus that the run must apply.
+and the test or run that covers it. Bench runs are named as in ``design.json``
+(``+test=NAME``).
 
 First review
 ------------
@@ -31,8 +31,7 @@ First review
      - A descriptor retires only after the port has taken the ``eop`` of its
        last write. The entry and then the MSI-X message go through the same
        ordered posted queue as the get data.
-     - test: to be named (a get with ``htx_pd_limit`` held below what one write
-       needs)
+     - bench, ``registers`` run (a get with ``htx_pd_limit`` held below what one write needs)
    * - DR-2
      - A 4 KB put from a source at offset 0x10 needs 17 reads and reaches about
        196 Gb/s at 64 tags, short of 200 Gb/s.
@@ -40,15 +39,14 @@ First review
      - The target applies to a 256-byte aligned source, which is the case of the
        256-byte payload bound. The unaligned figure is reported separately as
        ``put_unaligned_gbps``.
-     - test: to be named (the workload run, which prints both figures)
+     - bench, ``workload`` run (the workload run, which prints both figures)
    * - DR-3
      - A get into the scatter list {1000 B, 3096 B} wrote 24 bytes past the end
        of fragment 0, because one read spanned two local fragments.
      - serious
      - A read also ends at the end of the local fragment, on the source side for
        a put and on the destination side for a get.
-     - test: to be named (puts and gets with fragment ends off 256-byte
-       boundaries)
+     - bench, ``mixed`` run (puts and gets with fragment ends off 256-byte boundaries)
    * - DR-4
      - Two 8-byte host writes to one descriptor corrupted it, because the ring
        macro has no byte mask, and a doorbell could overtake a descriptor write.
@@ -56,8 +54,7 @@ First review
      - Descriptors are written as aligned 16-byte units and scatter entries as
        aligned 8-byte units. Any other window write is dropped and counted.
        Window writes take effect in arrival order through one queue.
-     - test: to be named (a partial write dropped and counted, and a doorbell
-       right behind a descriptor write)
+     - bench, ``errors`` run (a partial write dropped and counted, and a doorbell right behind a descriptor write)
    * - DR-5
      - The tag context needed 67 bits in a 64-bit word.
      - minor
@@ -75,7 +72,7 @@ First review
        landed at the wrong offset.
      - minor
      - The offset comes from the header, as the request end less the Byte Count.
-     - test: to be named (splits reordered within a tag), and ``make model``
+     - bench, ``mixed`` run (splits reordered within a tag), and ``make model``
        (message model)
    * - DR-8
      - A reset of one domain cleared the consumed credit counts while the
@@ -83,8 +80,7 @@ First review
      - serious
      - The credit counts and the transmit output stages are cleared only when
        both domains are in reset.
-     - test: to be named (each reset alone with credits partly used, then full
-       traffic)
+     - bench, ``resets`` run (each reset alone with credits partly used, then full traffic)
    * - DR-9
      - After a fabric port reset or a timeout, a freed tag was issued again and
        the stale completion landed in the new read's slot.
@@ -93,8 +89,7 @@ First review
        passes, every tag is quarantined after a core reset, and completions are
        checked against the expected port. The models refined the end of the
        quarantine (see SR-1).
-     - test: to be named (a late completion after a timeout, after a fabric
-       port reset and on the wrong port), and ``make model``
+     - bench, ``errors`` and ``resets`` runs (a late completion after a timeout, after a fabric port reset and on the wrong port), and ``make model``
    * - DR-10
      - A reset in the middle of a TLP left ``htx_valid`` or ``ftx_valid`` low
        without an ``eop``, and the controller saw a malformed TLP.
@@ -102,7 +97,7 @@ First review
      - The output stage closes an open TLP with one beat carrying ``eop`` and
        ``abort`` (see SR-4). The receive parsers drop beats until the next
        ``sop``.
-     - test: to be named (each reset in mid-TLP on both transmit ports)
+     - bench, ``resets`` run (each reset in mid-TLP on both transmit ports)
    * - DR-11
      - With ``test_mode`` free in the flow SDC, every register path was also
        timed from a ``scan_clk`` edge to a core edge 117.6 ps later.
@@ -115,8 +110,8 @@ First review
        the tag free vector stayed full after a reset and the engine deadlocked.
      - serious
      - The clock-gate wrapper ORs the domain's reset into the enable.
-     - test: to be named (a core reset with every tag busy), and the four-state
-       reset simulation
+     - bench, ``resets`` run (a core reset with every tag busy). The four-state
+       reset simulation of the final netlist is not written yet.
    * - DR-13
      - After ``core_rst_n`` fell, ``frx_ready`` and the AXI4-Lite ready outputs
        stayed high for two or three half cycles and accepted transfers that were
@@ -124,20 +119,19 @@ First review
      - serious
      - Ready and valid outputs are gated by the reset of the logic behind them,
        taken from flops of the port's own clock (see SR-3).
-     - test: to be named (a transfer offered in the cycle the reset asserts and
-       in the first cycle after it ends)
+     - bench, ``resets`` run (a transfer offered in the cycle the reset asserts and in the first cycle after it ends)
    * - DR-14
      - A masked MSI-X vector lost the interrupt of a descriptor that retired
        while it was masked.
      - serious
      - Each vector has a readable pending bit, and the message is sent on unmask.
-     - test: to be named (mask, retire, unmask)
+     - bench, ``registers`` run (mask, retire, unmask)
    * - DR-15
      - When host posted credits stalled the get releases, gets took all 64 tags
        and puts starved.
      - minor
      - One direction holds at most 56 tags while the other has work waiting.
-     - test: to be named (mixed traffic with host credits withheld)
+     - bench, ``mixed`` run (mixed traffic with host credits withheld)
    * - DR-16
      - Periods of 941.18 ps and 1882.35 ps are not exactly 2:1, so the timer
        paired edges 0.01 ps apart and half-to-core paths got almost no time.
@@ -167,7 +161,7 @@ First review
      - serious
      - The project has its own simulation model for each of the three macro
        types.
-     - test: to be named (slot reuse with different data)
+     - bench, ``mixed`` run (slot reuse with different data)
    * - DR-20
      - MX90 is not an orientation, and MXR90 put bank 1's pins on the south
        edge, facing the channel.
@@ -180,9 +174,11 @@ First review
        the writes of interleaved 64-byte completions, giving about 2/3 of a beat
        per cycle.
      - serious
-     - The bank is chosen by beat parity alone, with a two-entry write queue
-       that can issue either entry.
-     - test: to be named (workload run with interleaved completions), and
+     - The bank is chosen by beat parity alone. Each completion beat gives at
+       most two buffer writes, to different banks, so writes always take their
+       bank at once and release reads use the bank that is free. The two-entry
+       write queue of the plan is not needed.
+     - bench, ``workload`` run (workload run with interleaved completions), and
        ``make model`` (pipeline model)
    * - DR-22
      - The 2x2 reassembly block with halos is about 176 um wide and did not fit
@@ -220,9 +216,11 @@ Second review
        from one completion's header, because the completions of one tag may be
        reordered. An error completion counts as its whole Byte Count, and any
        failure with bytes outstanding quarantines the tag.
-     - test: to be named (a late split after a timeout in each order, and an
-       error completion ahead of an earlier split), and ``make model`` with
-       ``make model-fault``
+     - bench, ``errors`` run (a read whose first split alone comes late, under
+       full load), and ``make model`` with ``make model-fault``. The two
+       reordered cases that the model found (late splits after a timeout in
+       each order, an error completion ahead of an earlier split) are not bench
+       cases yet.
    * - SR-2
      - A fabric port reset could lose a put write that sat in the gearbox and
        never reached the pins, without failing its descriptor.
@@ -230,7 +228,7 @@ Second review
      - The fabric port tracks every write handed to it. A write that is
        discarded or cut because of the fabric port reset fails its descriptor
        with status 6, reported at that descriptor's marker.
-     - test: to be named (a fabric port reset with a put write in the gearbox)
+     - bench, ``resets`` run (a fabric port reset with a put write in the gearbox)
    * - SR-3
      - An asynchronous reset assertion changed ``valid`` and ``ready`` at the
        pins of running controllers, and a core-domain flag gating a half-clock
@@ -240,7 +238,7 @@ Second review
        domain, with the clocks running during reset. Every port ``valid`` and
        ``ready`` is gated only from flops of the port's own clock, and the other
        domain's reset is re-registered there first.
-     - test: to be named (each reset alone in mid-traffic), and the flow timing
+     - bench, ``resets`` run (each reset alone in mid-traffic), and the flow timing
        report
    * - SR-4
      - The reset gate on ``valid`` would have suppressed the abort beat that
@@ -250,7 +248,7 @@ Second review
        output stage is blocked instead, and the stage holds ``valid`` until the
        controller takes the abort beat. The output stages and the credit counts
        are cleared only when both domains are in reset.
-     - test: to be named (each reset in mid-TLP with ``ready`` held low)
+     - bench, ``resets`` run (each reset in mid-TLP with ``ready`` held low)
    * - SR-5
      - A core reset alone could leave an accepted AXI4-Lite access without a
        response.
@@ -259,8 +257,7 @@ Second review
        ``SLVERR`` while the core is in reset, also when the reset hits a pending
        access, and discards any late core reply. ``s_axil_rvalid`` and
        ``s_axil_bvalid`` are not gated by the core reset.
-     - test: to be named (an access pending when the core reset asserts, and
-       one during the reset)
+     - bench, ``resets`` run (an access pending when the core reset asserts, and one during the reset)
    * - SR-6
      - The memory order between descriptors of one queue was not defined.
      - minor
@@ -268,4 +265,4 @@ Second review
        descriptor's completion entry is visible, and software must post a
        dependent descriptor only after that. The reference model accepts either
        outcome for overlapping descriptors.
-     - reference model, test: to be named (overlapping put and get in one queue)
+     - not a bench case, because every descriptor in the runs has its own buffers; the reference model needs no order between descriptors

@@ -512,7 +512,10 @@ Timeouts and quarantine
 -----------------------
 
 Each read has a completion timeout of ``CPL_TIMEOUT`` times 64 core cycles, counted
-from the cycle in which its request is taken at the port. The engine counts the
+from the cycle in which the transmit unit of its port takes the request. That is
+before the request leaves the pins, and while non-posted credits are withheld a read
+can time out before its request is sent. The request is then still sent, and its
+completions are handled as late ones. The engine counts the
 timeout in eighths, so a read times out between 1 and 1.125 timeouts after its
 request. When it expires, the read fails with status 3 and is counted in
 ``TIMEOUT``. A value of 0 in ``CPL_TIMEOUT`` acts as 1.

@@ -123,11 +123,11 @@ in the buffer. Each cycle ends in a register.
      - payload dwords rotated into their source lanes, per-tag state written back
    * - 4
      - bank select
-     - beat placed in the two-entry write queue, which is the memory input
-       register of the banks
+     - rotated beat split into its two bank writes, which are the memory input
+       registers of the banks
    * - 5
      - memory write
-     - one queue entry written into its bank
+     - both bank writes of the beat taken by their banks
 
 Because the place of a completion in its slot comes from its header, the
 completions of one tag can arrive in any order. Fabric completions join the same
@@ -178,18 +178,20 @@ order is kept and the descriptor retires with the error status.
 A release starts only once every beat of the slot has been written to the
 macros. The received count is not enough, because it is complete as soon as the
 last header is decoded, while the beats of that completion can still be in the
-write queue or, with ``hrx_valid`` low in the middle of the completion, still on
-the port. The slot is ready when a count of written bytes, taken at the memory
-write, reaches the length. A mark carried by the last beat of the last completion
-is equivalent only while the beats of one tag are written in order, which a queue
-that can write either entry does not ensure.
+pipeline or, with ``hrx_valid`` low in the middle of the completion, still on
+the port. The slot becomes ready when the last beat of the completion that fills
+it enters the memory input registers. This is equivalent to a count of written
+bytes because the completions of one tag come through one port in order and
+writes never wait for a bank, so every earlier beat of the tag has been written
+by then. The earliest release read reaches the macro one cycle after that last
+write.
 
 A tag goes back to the free vector when all three of these hold:
 
 * its slot has been read out, or its failure marker has left in order
 * it is not quarantined
 * no beat of it is left in the completion path, from the port register to the
-  write queue, and no completion of it is open at the decoder
+  memory input registers, and no completion of it is open at the decoder
 
 Quarantine
 ~~~~~~~~~~
@@ -253,12 +255,11 @@ data, so a read has two cycles of latency. Macro outputs go straight into a
 register next to the pins. Each macro input needs about 50 ps of hold at every
 corner, so room is left beside each pin edge for hold buffers.
 
-The bank is chosen by beat parity alone. Writes and in-order reads then
-alternate between the banks across slot boundaries, and after one wait they stay
-out of phase. The release read has the bank unless the write queue is full. A
-full queue writes one entry first, and the read waits one cycle only when both
-entries need its bank. The queue can write either entry, so the completion path
-never stalls on a bank.
+The bank is chosen by beat parity alone. A rotated completion beat covers at most
+two slot beats of consecutive parity, so it gives at most two writes, one to each
+bank. Writes therefore always take their bank at once, and the release read uses
+the bank that no write needs in that cycle. The plan's two-entry write queue is
+not needed, because the completion path never waits for a bank.
 
 The project has its own simulation model for each of the three macro types. The
 models shipped with the kit merge each write into the old word by OR, and the
@@ -603,8 +604,9 @@ Latency
 ~~~~~~~
 
 A completion header at the south pins reaches the buffer in five core cycles
-without contention, one for each stage of the completion path. Contention adds
-the cycles that a beat waits in the write queue for its bank.
+without contention, one for each stage of the completion path. Writes never wait
+for a bank, so only a fabric completion that meets a host completion waits, at
+the entry of the path.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -672,8 +674,10 @@ There are two models in ``models/``, checked with rumur.
   that its state does not expect is an error, except the cases that the design
   drops and counts.
 * ``completion_pipeline.m`` has the completion path cycle by cycle: the five
-  stages, the per-tag state with its bypass, the two-entry write queue and the
-  in-order release reads competing for the two banks.
+  stages, the per-tag state with its bypass, the plan's two-entry write queue
+  and the in-order release reads competing for the two banks. The design has no
+  write queue, which the model allows as the case where the queue never holds a
+  beat for more than its own cycle.
 
 The message model checks ownership (a completion never lands in a tag it was
 not issued for), data (a slot released as a success holds only its own read's

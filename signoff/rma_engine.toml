@@ -32,3 +32,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Clock-gate cells have no latch group in their Liberty
+[sim]
+models = ["tb/models/icg_cells.v"]

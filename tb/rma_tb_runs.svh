@@ -1,0 +1,806 @@
+// Runs of the engine testbench
+
+  // Program every queue and vector
+  task automatic setup_all(bit unmask);
+    for (int q = 0; q < 16; q++) setup_queue(q, unmask);
+  endtask
+
+  // Ring every queue that has new descriptors
+  task automatic ring_all();
+    for (int q = 0; q < 16; q++) board.doorbell(q);
+  endtask
+
+  // Post random descriptors on every queue and wait for them
+  task automatic random_wave(int per_queue, int max_length, int scatter_percent, real limit_ns, string what);
+    int fragments[$];
+    int offsets[$];
+    int length;
+    int total;
+    board.note($sformatf("%s: %0d random descriptors on each queue", what, per_queue));
+    for (int i = 0; i < per_queue; i++) begin
+      for (int q = 0; q < 16; q++) begin
+        wait_space(q);
+        if ($urandom_range(99) < scatter_percent) begin
+          length = $urandom_range(1, max_length);
+          fragments.delete();
+          offsets.delete();
+          total = 0;
+          while (total < length) begin
+            fragments.push_back($urandom_range(1, 1500));
+            offsets.push_back($urandom_range(0, 4095));
+            total += fragments[fragments.size() - 1];
+          end
+
+          // Reuse scatter entries only once no descriptor can still read them
+          if (scatter_next + fragments.size() > 256) begin
+            ring_all();
+            wait_idle(limit_ns, what);
+            scatter_next = 0;
+          end
+          void'(post_scatter(q, $urandom_range(1, 2), fragments, offsets, length, $urandom_range(0, 4095),
+                             $urandom_range(0, 1)));
+        end else begin
+          void'(post_random(q, max_length));
+        end
+      end
+      ring_all();
+    end
+    wait_idle(limit_ns, what);
+  endtask
+
+  // Workload run
+
+  task automatic run_workload();
+    realtime steady_start;
+    realtime steady_end;
+    real aligned;
+    real unaligned;
+    int tags;
+    board.latency_ns[HOST] = 600.0;
+    board.interleave[HOST] = 2;
+    board.credit_buffer[HOST] = '{32, 1024, 64};
+    board.credit_buffer[FABRIC] = '{64, 2048, 32};
+    start_run();
+
+    // Post both phases while the tags drain
+    setup_all(1'b0);
+    board.note("posting 48 aligned 4 KB puts on queues 0-7 and 48 at offset 0x10 on queues 8-15");
+    for (int i = 0; i < 6; i++) begin
+      for (int q = 0; q < 8; q++) void'(post_put(q, 4096, 0, 0, 1'b0));
+      for (int q = 8; q < 16; q++) void'(post_put(q, 4096, 16'h10, 0, 1'b0));
+    end
+    ring_all();
+    enable_queues(16'h00FF);
+    wait_quarantine();
+
+    // Measure aligned sources
+    board.note("aligned phase running");
+    wait_queues(16'h00FF, 40000.0, "aligned puts");
+    aligned = board.put_gbps(24 * 1024, 48 * 4096 - 24 * 1024);
+    steady_start = board.window_start;
+    steady_end = board.window_end;
+    tags = $countones(board.tags_seen);
+    board.note($sformatf("aligned puts: %0.1f Gb/s, %0d tags used, %0d outstanding at most", aligned, tags,
+                         board.max_outstanding));
+
+    // Measure sources at offset 0x10
+    board.put_bytes = 0;
+    board.put_sample_time.delete();
+    board.put_sample_bytes.delete();
+    enable_queues(16'hFF00);
+    board.note("unaligned phase running");
+    wait_idle(40000.0, "unaligned puts");
+    unaligned = board.put_gbps(24 * 1024, 48 * 4096 - 24 * 1024);
+    board.note($sformatf("puts from offset 0x10: %0.1f Gb/s", unaligned));
+
+    $display("FIGURE put_gbps %0.1f", aligned);
+    $display("FIGURE tags %0d", tags);
+    $display("FIGURE put_unaligned_gbps %0.1f", unaligned);
+    $display("FIGURE steady_start_ns %0.0f", steady_start);
+    $display("FIGURE steady_end_ns %0.0f", steady_end);
+    if (aligned < 200.0 * real'(tags) / 64.0)
+      board.fail($sformatf("aligned put throughput %0.1f Gb/s is below %0.1f Gb/s for %0d tags", aligned,
+                           200.0 * real'(tags) / 64.0, tags));
+    check_counters("workload");
+    check_rings("workload");
+  endtask
+
+  // Unaligned addresses, 4 KB crossings and scatter lists
+  task automatic unaligned_phase();
+    rma_tb_descriptor descriptor;
+    longint unsigned destination[$];
+    longint unsigned source;
+    int fragments[$];
+    int offsets[$];
+
+    // Scatter lists with fragment ends off 256-byte boundaries
+    board.note("posting scatter lists, 4 KB crossings and short transfers");
+    fragments = '{1000, 3096};
+    offsets = '{0, 0};
+    void'(post_scatter(0, 2, fragments, offsets, 4096, 0, 1'b1));
+    void'(post_scatter(0, 1, fragments, offsets, 4096, 0, 1'b1));
+    fragments = '{300, 77, 1, 700, 5000};
+    offsets = '{13, 250, 4095, 3, 2000};
+    void'(post_scatter(1, 2, fragments, offsets, 3000, 129, 1'b0));
+    void'(post_scatter(1, 1, fragments, offsets, 3000, 129, 1'b0));
+
+    // Transfers across 4 KB and of a few bytes
+    void'(post_put(2, 5000, 4000, 3990, 1'b1));
+    void'(post_get(2, 5000, 3990, 4000, 1'b1));
+    for (int length = 1; length <= 9; length++) begin
+      void'(post_put(3, length, 4096 - length / 2 - 1, 255 - length / 3, 1'b0));
+      void'(post_get(4, length, 255 - length / 3, 4096 - length / 2 - 1, 1'b0));
+    end
+    void'(post_put(5, 65535, 7, 9, 1'b1));
+    void'(post_get(6, 20000, 4093, 2, 1'b1));
+    ring_all();
+    wait_idle(80000.0, "directed unaligned transfers");
+
+    // Rewrite the same destinations from new sources
+    board.note("rewriting destinations with new data through reused slots and tags");
+    for (int i = 0; i < 8; i++) begin
+      descriptor = post_put(7 + i % 4, 1500 + 37 * i, 11 * i, 5 * i, 1'b0);
+      destination.push_back(descriptor.remote_address);
+    end
+    ring_all();
+    wait_idle(40000.0, "first writes");
+    for (int i = 0; i < 8; i++) begin
+      source = allocate(PUT_SOURCE, 1500 + 37 * i, 200 + i);
+      void'(board.post(7 + i % 4, 1, 1'b0, 1'b0, 1500 + 37 * i, source, destination[i]));
+    end
+    ring_all();
+    wait_idle(40000.0, "rewrites");
+
+    // Random lengths, offsets and scatter lists
+    random_wave(3, 9000, 30, 80000.0, "random unaligned wave");
+  endtask
+
+  // Mixed run
+  task automatic run_mixed();
+    longint reads_before;
+    longint reads_after;
+    scan_running = 1'b1;
+    board.random_window_bits = 1'b1;
+    board.latency_ns = '{400.0, 300.0};
+    board.jitter_ns = '{200.0, 300.0};
+    board.interleave = '{2, 3};
+    board.random_split_percent = '{30, 30};
+    board.reorder_percent = '{50, 50};
+    board.gap_percent = '{10, 10};
+    board.ready_percent = '{80, 90};
+    board.credit_buffer[HOST] = '{16, 256, 16};
+    board.credit_delay_ns[HOST] = 60.0;
+    start_run();
+    setup_all(1'b1);
+    enable_queues(16'hFFFF);
+
+    // Gets of every size and alignment
+    board.note("posting 3 gets on each queue");
+    for (int i = 0; i < 3; i++) begin
+      for (int q = 0; q < 16; q++)
+        void'(post_get(q, $urandom_range(1, 6000), $urandom_range(0, 4095), $urandom_range(0, 4095),
+                       $urandom_range(0, 1)));
+    end
+    ring_all();
+    wait_quarantine();
+    wait_idle(60000.0, "gets");
+    unaligned_phase();
+
+    // Stall get data behind withheld host credits while puts wait
+    board.note("withholding host posted credits with gets on queues 0-7 and puts on queues 8-15");
+    board.credit_hold[HOST] = '{1, 1, 0};
+    for (int i = 0; i < 2; i++) for (int q = 0; q < 8; q++) void'(post_get(q, 2048, 0, 0, 1'b0));
+    for (int i = 0; i < 2; i++) for (int q = 8; q < 16; q++) void'(post_put(q, 4096, 0, 0, 1'b0));
+    ring_all();
+    core_cycles(3000);
+    reads_before = board.reads_issued[HOST];
+    core_cycles(4000);
+    reads_after = board.reads_issued[HOST];
+    board.note($sformatf("puts issued %0d reads while host posted credits were withheld", reads_after - reads_before));
+    if (reads_after - reads_before < 16)
+      board.fail($sformatf("puts issued only %0d reads in 4000 cycles while gets waited on host credits",
+                           reads_after - reads_before));
+    board.credit_hold[HOST] = '{0, 0, 0};
+    wait_idle(80000.0, "withheld credits");
+
+    check_counters("mixed");
+    check_rings("mixed");
+  endtask
+
+  // Errors run
+  task automatic run_errors();
+    rma_tb_descriptor descriptor;
+    int fragments[$];
+    int offsets[$];
+    board.latency_ns = '{150.0, 150.0};
+    board.interleave = '{2, 2};
+    board.credit_buffer[HOST] = '{32, 1024, 64};
+    start_run();
+    set_timeout(16);
+    setup_all(1'b1);
+    enable_queues(16'hFFFF);
+
+    // Window writes that must be dropped and counted
+    board.note("offering window writes that must be dropped");
+    descriptor = post_put(0, 700, 5, 6, 1'b1);
+    offer_window(16'h0000, 2, 4'hF, 4'hF, 1'b0, 1'b0, META_WINDOW_DROP);
+    offer_window(16'h0008, 2, 4'hF, 4'hF, 1'b0, 1'b0, META_WINDOW_DROP);
+    offer_window(16'h0008, 4, 4'hF, 4'hF, 1'b0, 1'b0, META_WINDOW_DROP);
+    offer_window(16'h0000, 4, 4'h7, 4'hF, 1'b0, 1'b0, META_WINDOW_DROP);
+    offer_window(16'h0000, 4, 4'hF, 4'hE, 1'b0, 1'b0, META_WINDOW_DROP);
+    offer_window(16'h0000, 8, 4'hF, 4'hF, 1'b0, 1'b0, META_WINDOW_DROP);
+    offer_window(16'h0000, 4, 4'hF, 4'hF, 1'b1, 1'b0, META_WINDOW_DROP);
+    offer_window(16'h0000, 4, 4'hF, 4'hF, 1'b0, 1'b1, META_WINDOW_DROP);
+    offer_window(16'h1028, 1, 4'hF, 4'h0, 1'b0, 1'b0, META_WINDOW_DROP);
+    offer_window(16'h1030, 4, 4'hF, 4'hF, 1'b0, 1'b0, META_WINDOW_DROP);
+    offer_window(16'h1034, 2, 4'hF, 4'hF, 1'b0, 1'b0, META_WINDOW_DROP);
+    offer_window(16'h2000, 2, 4'hF, 4'hF, 1'b0, 1'b0, META_WINDOW_DROP);
+    offer_window(16'h2004, 1, 4'h3, 4'h0, 1'b0, 1'b0, META_WINDOW_DROP);
+    offer_window(16'h2040, 1, 4'hF, 4'h0, 1'b0, 1'b0, META_WINDOW_DROP);
+    offer_window(16'h3000, 1, 4'hF, 4'h0, 1'b0, 1'b0, META_WINDOW_DROP);
+    offer_window(16'h3FFC, 1, 4'hF, 4'h0, 1'b0, 1'b0, META_WINDOW_DROP);
+    board.doorbell(0);
+
+    // Other TLPs that must be dropped and counted
+    board.note("offering TLPs of other kinds and completions nobody asked for");
+    offer_raw(HOST, make_header(KIND_MRD, 1, 1'b0, 0, 4'hF, 4'h0, 3, 0, 0, 64'h1234_5670), 0, META_RX_DROP, -1);
+    offer_raw(HOST, make_header(8'h30, 2, 1'b0, 0, 4'hF, 4'hF, 0, 0, 0, 64'h1234_5670), 2, META_RX_DROP, -1);
+    offer_raw(HOST, make_header(8'h04, 1, 1'b0, 0, 4'hF, 4'h0, 0, 0, 0, 64'h40), 1, META_RX_DROP, -1);
+    offer_raw(FABRIC, make_header(KIND_MWR, 4, 1'b0, 0, 4'hF, 4'hF, 0, 0, 0, 64'h8000), 4, META_FRX_DROP, -1);
+    offer_raw(FABRIC, make_header(KIND_MRD, 1, 1'b0, 0, 4'hF, 4'h0, 7, 0, 0, 64'h8000), 0, META_FRX_DROP, -1);
+    offer_raw(FABRIC, make_header(8'h30, 20, 1'b0, 0, 4'hF, 4'hF, 0, 0, 0, 64'h8000), 20, META_FRX_DROP, -1);
+    offer_raw(HOST, make_header(KIND_CPLD, 16, 1'b0, 0, 4'h0, 4'h0, 5, 64, 0, 0), 16, META_UNEXPECTED, -1);
+    offer_raw(HOST, make_header(KIND_CPL, 0, 1'b0, CPL_ABORT, 4'h0, 4'h0, 63, 8, 0, 0), 0, META_UNEXPECTED, -1);
+    offer_raw(FABRIC, make_header(KIND_CPLD, 20, 1'b0, 0, 4'h0, 4'h0, 9, 80, 0, 0), 20, META_UNEXPECTED, -1);
+    offer_raw(HOST, make_header(KIND_CPLD, 1, 1'b0, 0, 4'h0, 4'h0, 200, 4, 0, 0), 1, META_UNEXPECTED, -1);
+    core_cycles(400);
+    check_counters("drops during the reset quarantine");
+
+    // Reads that fail in every way
+    board.note("posting reads that fail");
+    descriptor = post_put(1, 1024, 0, 0, 1'b1);
+    descriptor.fate[1] = FATE_POISONED;
+    descriptor = post_get(2, 1024, 0, 0, 1'b1);
+    descriptor.fate[2] = FATE_POISONED;
+    descriptor = post_put(3, 512, 0, 0, 1'b0);
+    descriptor.fate[0] = FATE_ERR_FLAG;
+    descriptor = post_get(4, 512, 0, 0, 1'b0);
+    descriptor.fate[1] = FATE_ERR_FLAG;
+    descriptor = post_put(5, 768, 0, 0, 1'b0);
+    descriptor.fate[2] = FATE_UNSUPPORTED;
+    descriptor = post_get(5, 256, 0, 0, 1'b0);
+    descriptor.fate[0] = FATE_ABORT;
+    descriptor = post_put(5, 300, 100, 0, 1'b0);
+    descriptor.fate[1] = FATE_RETRY;
+    descriptor = post_put(6, 1024, 0, 0, 1'b1);
+    descriptor.fate[0] = FATE_DROPPED;
+    descriptor.fate[2] = FATE_POISONED;
+    descriptor = post_get(7, 1024, 0, 0, 1'b1);
+    descriptor.fate[1] = FATE_LATE;
+    descriptor = post_put(7, 512, 0, 0, 1'b1);
+    descriptor.fate[0] = FATE_LATE;
+    descriptor = post_put(8, 1024, 0, 0, 1'b0);
+    descriptor.fate[3] = FATE_WRONG_PORT;
+    descriptor = post_get(8, 512, 0, 0, 1'b0);
+    descriptor.fate[0] = FATE_WRONG_PORT;
+
+    // Bad descriptors and scatter lists
+    void'(board.post(9, 3, 1'b1, 1'b0, 100, 64'h1000_0000_0000, 64'h3000_0000_0000));
+    void'(board.post(9, 0, 1'b0, 1'b0, 100, 64'h1000_0000_0000, 64'h3000_0000_0000));
+    void'(board.post(9, 1, 1'b0, 1'b0, 0, 64'h1000_0000_0000, 64'h3000_0000_0000));
+    void'(post_get(9, 64, 0, 0, 1'b1));
+    fragments = '{600, 0, 500};
+    offsets = '{0, 0, 0};
+    void'(post_scatter(10, 2, fragments, offsets, 1100, 0, 1'b0));
+    fragments = '{0};
+    offsets = '{0};
+    void'(post_scatter(11, 1, fragments, offsets, 100, 0, 1'b0));
+    scatter_next = 254;
+    fragments = '{100, 100};
+    offsets = '{0, 0};
+    void'(post_scatter(11, 1, fragments, offsets, 500, 0, 1'b0));
+    for (int i = 0; i < 3; i++) begin
+      void'(post_put(12, 333, 1, 2, 1'b1));
+      void'(post_get(12, 333, 3, 4, 1'b1));
+    end
+    ring_all();
+    wait_quarantine();
+    wait_idle(40000.0, "failing reads");
+    check_counters("failing reads");
+
+    // A late first split must not free its tag while every tag is busy
+    board.note("timing out a read under full load and sending only its first split late");
+    board.latency_ns = '{600.0, 600.0};
+    set_timeout(48);
+    descriptor = post_put(0, 1024, 0, 0, 1'b1);
+    descriptor.fate[1] = FATE_FIRST_LATE;
+    for (int i = 0; i < 14; i++) for (int q = 13; q < 16; q++) void'(post_put(q, 4096, 0, 0, 1'b0));
+    for (int i = 0; i < 14; i++) void'(post_get(12, 4096, 0, 0, 1'b0));
+    ring_all();
+    wait_idle(80000.0, "late first split");
+    check_counters("late first split");
+    check_rings("errors");
+  endtask
+
+  // Reset run
+
+  bit reader_running;
+  bit reader_done;
+  int reader_slverr;
+  int reader_okay;
+
+  // Read ID without pause, across resets
+  task automatic keep_reading(logic [15:0] address, logic [31:0] expected, bit core_only);
+    logic [31:0] value;
+    logic [1:0] response;
+    bit dropped;
+    realtime start;
+    reader_slverr = 0;
+    reader_okay = 0;
+    reader_done = 1'b0;
+    while (reader_running) begin
+      start = $realtime;
+      axil_read(address, value, response, dropped);
+      if (dropped) continue;
+      if (response == 2'b00) begin
+        reader_okay++;
+        if (value !== expected) board.fail($sformatf("register %h read %h during a reset, expected %h", address, value,
+                                                     expected));
+      end else if (response == 2'b10) begin
+        reader_slverr++;
+        if (!core_only || $realtime < board.core_fall_time ||
+            (!board.core_in_reset && board.core_rise_time > board.core_fall_time &&
+             start > board.core_rise_time + cycles_ns(64)))
+          board.fail($sformatf("register %h read got SLVERR outside a core reset", address));
+      end else begin
+        board.fail($sformatf("register %h read got response %0d", address, response));
+      end
+    end
+    reader_done = 1'b1;
+  endtask
+
+  // Wait for a moment with TLPs open on both transmit ports
+  task automatic wait_open(bit both, int limit);
+    int cycles;
+    cycles = 0;
+    while (!(u_host.open && u_host.expected_beats - u_host.beat_count >= 2 &&
+             (!both || (u_fabric.open && u_fabric.expected_beats - u_fabric.beat_count >= 2))) && cycles < limit) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    board.note($sformatf("transmit ports open: host %0d fabric %0d, %0d reads outstanding", u_host.open,
+                         u_fabric.open, board.outstanding));
+  endtask
+
+  task automatic run_resets();
+    rma_tb_descriptor descriptor;
+    int host_aborts;
+    int fabric_aborts;
+    scan_running = 1'b1;
+    board.latency_ns = '{300.0, 500.0};
+    board.ready_percent = '{90, 50};
+    board.credit_buffer[HOST] = '{16, 512, 64};
+    board.credit_buffer[FABRIC] = '{16, 512, 64};
+    board.credit_delay_ns = '{300.0, 300.0};
+    start_run();
+    set_timeout(64);
+    setup_all(1'b1);
+    enable_queues(16'hFFFF);
+    board.note("running puts and gets");
+    for (int i = 0; i < 4; i++) begin
+      for (int q = 0; q < 8; q++) void'(post_put(q, 2048, 0, 0, 1'b1));
+      for (int q = 8; q < 16; q++) void'(post_get(q, 1024, 0, 0, 1'b1));
+    end
+    ring_all();
+    wait_quarantine();
+    core_cycles(1500);
+    while (!(u_fabric.open && u_fabric.expected_beats - u_fabric.beat_count >= 2)) @(posedge core_clk);
+
+    // Reset the half domain in the middle of a put write
+    reader_running = 1'b1;
+    fork
+      keep_reading(REG_QUEUE_ENABLE, 32'h0000FFFF, 1'b0);
+    join_none
+    board.ready_percent[FABRIC] = 0;
+    assert_half_reset();
+    core_cycles(8);
+    board.ready_percent[FABRIC] = 50;
+    core_cycles(24);
+    release_half_reset();
+    core_cycles(200);
+    reader_running = 1'b0;
+    wait (reader_done);
+    board.note($sformatf("QUEUE_ENABLE reads across the half reset: %0d OKAY, %0d TLPs closed with abort on ftx",
+                         reader_okay, u_fabric.aborts));
+    if (u_fabric.aborts == 0) board.fail("the put write cut by the half reset was not closed with abort");
+    wait_idle(60000.0, "traffic across the half reset");
+
+    // Configuration is kept
+    reg_expect(REG_QUEUE_ENABLE, 32'h0000FFFF, "QUEUE_ENABLE after the half reset");
+    reg_expect(REG_CPL_TIMEOUT, 32'd64, "CPL_TIMEOUT after the half reset");
+    reg_expect(REG_CQ_BASE_LO + 16'h0050, board.cq_base[5][31:0], "CQ_BASE_LO(5) after the half reset");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after the half reset");
+    check_counters("after the half reset");
+
+    // Fill every tag with puts and gets
+    board.note("filling every tag with puts and gets");
+    board.latency_ns = '{1000.0, 800.0};
+    board.ready_percent = '{50, 50};
+    for (int i = 0; i < 6; i++) begin
+      for (int q = 0; q < 8; q++) void'(post_put(q, 4096, 0, 0, 1'b1));
+      for (int q = 8; q < 16; q++) void'(post_get(q, 2048, 0, 0, 1'b1));
+    end
+    ring_all();
+    core_cycles(2500);
+
+    // Reset the core in mid-TLP with every tag busy and credits in use
+    host_aborts = u_host.aborts;
+    fabric_aborts = u_fabric.aborts;
+    reader_running = 1'b1;
+    fork
+      keep_reading(REG_ID, ID_VALUE, 1'b1);
+    join_none
+    for (int cycles = 0; cycles < 10000 && board.outstanding < 60; cycles++) @(posedge core_clk);
+    wait_open(1'b1, 20000);
+    board.ready_percent = '{0, 0};
+    if (board.outstanding < 48) board.fail($sformatf("only %0d reads outstanding before the core reset",
+                                                     board.outstanding));
+    assert_core_reset();
+    core_cycles(4);
+    descriptor = post_put(0, 2000, 3, 5, 1'b1);
+    descriptor = post_get(1, 2000, 7, 9, 1'b1);
+    board.doorbell(0);
+    board.doorbell(1);
+    core_cycles(8);
+    board.ready_percent = '{50, 50};
+    core_cycles(32);
+    release_core_reset();
+    core_cycles(400);
+    reader_running = 1'b0;
+    wait (reader_done);
+    board.note($sformatf("ID reads across the core reset: %0d SLVERR, %0d OKAY", reader_slverr, reader_okay));
+    if (reader_slverr == 0) board.fail("no AXI access got SLVERR while the core was in reset");
+    board.note($sformatf("TLPs closed with abort: %0d on htx, %0d on ftx", u_host.aborts - host_aborts,
+                         u_fabric.aborts - fabric_aborts));
+    if (u_host.aborts == host_aborts || u_fabric.aborts == fabric_aborts)
+      board.fail("a TLP cut by the core reset was not closed with abort");
+
+    // Registers are back at reset values
+    reg_expect(REG_QUEUE_ENABLE, 32'h0, "QUEUE_ENABLE after the core reset");
+    reg_expect(REG_CPL_TIMEOUT, 32'h100, "CPL_TIMEOUT after the core reset");
+    reg_expect(REG_MSIX_CTRL, 32'h1, "MSIX_CTRL(0) after the core reset");
+    reg_expect(REG_RING_STATE, 32'h1, "RING_STATE(0) after the core reset");
+    setup_all(1'b1);
+    enable_queues(16'hFFFF);
+
+    // Stale completions are counted during the quarantine
+    board.note("stale completions arrive during the quarantine");
+    wait_quarantine();
+    check_counters("after the core reset");
+
+    // Credits are still counted from before the reset
+    board.note("running traffic on the credits left from before the reset");
+    random_wave(1, 5000, 10, 80000.0, "traffic after the core reset");
+
+    // Every tag is free again
+    board.note("checking that all 64 tags come back");
+    board.credit_buffer[HOST] = '{64, 2048, 64};
+    board.credit_buffer[FABRIC] = '{64, 2048, 64};
+    board.ready_percent = '{100, 100};
+    board.max_outstanding = 0;
+    for (int i = 0; i < 3; i++) for (int q = 0; q < 8; q++) void'(post_put(q, 4096, 0, 0, 1'b0));
+    ring_all();
+    wait_idle(60000.0, "full load after the core reset");
+    if (board.max_outstanding < 64)
+      board.fail($sformatf("only %0d tags were in use at once after the core reset", board.max_outstanding));
+    check_counters("after the core reset traffic");
+
+    // Reset both domains in mid-traffic
+    board.note("resetting both domains in mid-traffic");
+    board.latency_ns = '{300.0, 300.0};
+    board.ready_percent = '{50, 50};
+    for (int q = 0; q < 16; q++) void'(post_random(q, 4096));
+    ring_all();
+    core_cycles(600);
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b0;
+    half_rst_n = 1'b0;
+    half_epoch++;
+    board.core_reset_fall();
+    board.half_reset_fall();
+    core_cycles(32);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b1;
+    half_rst_n = 1'b1;
+    board.half_reset_rise();
+    board.core_reset_rise();
+    core_cycles(8);
+    reg_expect(REG_CPL_TIMEOUT, 32'h100, "CPL_TIMEOUT after both resets");
+    setup_all(1'b1);
+    enable_queues(16'hFFFF);
+    board.ready_percent = '{85, 85};
+    wait_quarantine();
+    random_wave(1, 4000, 10, 60000.0, "traffic after both resets");
+    check_counters("resets");
+    check_rings("resets");
+  endtask
+
+  // Registers run
+
+  // Check that a register keeps the bits it holds
+  task automatic check_field(logic [15:0] address, logic [31:0] mask, string name);
+    logic [31:0] value;
+    reg_write(address, 32'hFFFF_FFFF);
+    reg_expect(address, mask, $sformatf("%s after writing ones", name));
+    value = $urandom();
+    reg_write(address, value);
+    reg_expect(address, value & mask, $sformatf("%s after writing %h", name, value));
+    reg_write(address, 32'h0);
+    reg_expect(address, 32'h0, $sformatf("%s after writing zero", name));
+  endtask
+
+  // An unlisted address answers SLVERR and changes nothing
+  task automatic check_unlisted(logic [15:0] address);
+    logic [31:0] value;
+    logic [1:0] response;
+    bit dropped;
+    axil_write(address, 32'hFFFF_FFFF, 4'hF, response, dropped);
+    if (response != 2'b10) board.fail($sformatf("write to unlisted address %h got response %0d", address, response));
+    axil_read(address, value, response, dropped);
+    if (response != 2'b10) board.fail($sformatf("read of unlisted address %h got response %0d", address, response));
+  endtask
+
+  // Sweep a counter clear across one counted event
+  task automatic sweep_clear();
+    logic [31:0] value;
+    int results[$];
+    bit seen_zero;
+    bit seen_one;
+    board.note("clearing RX_DROP around one counted event, one core cycle apart");
+    axi_jitter = 1'b0;
+    for (int offset = 0; offset < 24; offset++) begin
+      reg_write(REG_RX_DROP, 32'h0);
+      half_step();
+      fork
+        begin
+          core_cycles(offset);
+          offer_raw(HOST, make_header(KIND_MRD, 1, 1'b0, 0, 4'hF, 4'h0, 1, 0, 0, 64'h100), 0, META_RX_DROP, -1);
+        end
+        begin
+          reg_write(REG_RX_DROP, 32'h0);
+        end
+      join
+      core_cycles(40);
+      reg_read(REG_RX_DROP, value);
+      results.push_back(int'(value));
+    end
+    axi_jitter = 1'b1;
+    seen_zero = 1'b0;
+    seen_one = 1'b0;
+    foreach (results[i]) begin
+      if (results[i] > 1) board.fail($sformatf("RX_DROP reads %0d after one event and a clear", results[i]));
+      if (results[i] == 0) seen_zero = 1'b1;
+      if (results[i] == 1) seen_one = 1'b1;
+    end
+    foreach (results[i]) begin
+      if (i > 0 && results[i - 1] == 1 && results[i] == 0)
+        board.fail($sformatf("RX_DROP counted an event %0d cycles after the clear began but not one %0d cycles after",
+                             i - 1, i));
+    end
+    if (!(seen_zero && seen_one)) board.fail("the clear sweep never met the event");
+    board.note($sformatf("clear sweep results %p", results));
+    reg_write(REG_RX_DROP, 32'h0);
+    board.count_min[COUNT_RX_DROP] = 0;
+    board.count_max[COUNT_RX_DROP] = 0;
+  endtask
+
+  // Mask a vector around the retire of one descriptor
+  task automatic mask_race(int vector, int delay, ref int sent, ref int pending);
+    logic [31:0] value;
+    set_mask(vector, 1'b0);
+    board.msix_uncertain[vector] = 1'b1;
+    void'(post_put(vector, 4, 0, 0, 1'b1));
+    board.doorbell(vector);
+    core_cycles(delay);
+    reg_write(REG_MSIX_CTRL + 16'(16 * vector), 32'h1);
+    board.msix_masked[vector] = 1'b1;
+    while (board.posted[vector].size() > 0) core_cycles(8);
+    core_cycles(100);
+
+    // Sent at once or left pending, never both
+    reg_read(REG_MSIX_PENDING, value);
+    if (value[vector]) begin
+      pending++;
+      if (board.msix_expected[vector] == 0) begin
+        board.fail($sformatf("vector %0d sent its message and is still pending", vector));
+      end else begin
+        board.msix_expected[vector]--;
+        board.pending_expected[vector] = 1'b1;
+      end
+    end else begin
+      sent++;
+    end
+    board.msix_uncertain[vector] = 1'b0;
+    set_mask(vector, 1'b0);
+    wait_idle(20000.0, "mask race");
+    reg_read(REG_MSIX_PENDING, value);
+    if (value[vector]) board.fail($sformatf("vector %0d still pending after unmask", vector));
+  endtask
+
+  // Time one retire from its doorbell
+  task automatic time_retire(int vector, output int cycles);
+    realtime start;
+    set_mask(vector, 1'b0);
+    void'(post_put(vector, 4, 0, 0, 1'b1));
+    start = $realtime;
+    board.doorbell(vector);
+    while (board.posted[vector].size() > 0) @(posedge core_clk);
+    cycles = int'(($realtime - start) / period_ns);
+    wait_idle(20000.0, "retire timing");
+  endtask
+
+  bit toggling;
+
+  // Withhold credits of one kind at a time, for less than a timeout
+  task automatic toggle_credits();
+    int port;
+    int kind;
+    while (toggling) begin
+      core_cycles($urandom_range(100, 1000));
+      port = $urandom_range(0, 1);
+      kind = $urandom_range(0, 2);
+      board.credit_hold[port][kind] = 1'b1;
+      core_cycles($urandom_range(100, 1500));
+      board.credit_hold[port][kind] = 1'b0;
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    rma_tb_descriptor descriptor;
+    int retire_cycles;
+    int sent;
+    int pending;
+    sent = 0;
+    pending = 0;
+    scan_running = 1'b1;
+    board.latency_ns = '{200.0, 200.0};
+    board.jitter_ns = '{200.0, 200.0};
+    board.ready_percent = '{90, 90};
+    board.credit_buffer[HOST] = '{16, 8, 16};
+    board.credit_buffer[FABRIC] = '{2, 24, 2};
+    board.credit_delay_ns = '{150.0, 150.0};
+    start_run();
+
+    // Reset values
+    board.note("checking reset values");
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_STATUS, 32'h0, "STATUS");
+    reg_expect(REG_QUEUE_ENABLE, 32'h0, "QUEUE_ENABLE");
+    reg_expect(REG_CPL_TIMEOUT, 32'h100, "CPL_TIMEOUT");
+    for (int c = 0; c < COUNTERS; c++) reg_expect(REG_WIN_DROP + 16'(4 * c), 32'h0, "counter");
+    reg_expect(REG_MSIX_PENDING, 32'h0, "MSIX_PENDING");
+    for (int q = 0; q < 16; q++) begin
+      reg_expect(REG_CQ_BASE_LO + 16'(16 * q), 32'h0, $sformatf("CQ_BASE_LO(%0d)", q));
+      reg_expect(REG_CQ_BASE_HI + 16'(16 * q), 32'h0, $sformatf("CQ_BASE_HI(%0d)", q));
+      reg_expect(REG_RING_STATE + 16'(16 * q), 32'h0, $sformatf("RING_STATE(%0d)", q));
+      reg_expect(REG_MSIX_ADDR_LO + 16'(16 * q), 32'h0, $sformatf("MSIX_ADDR_LO(%0d)", q));
+      reg_expect(REG_MSIX_ADDR_HI + 16'(16 * q), 32'h0, $sformatf("MSIX_ADDR_HI(%0d)", q));
+      reg_expect(REG_MSIX_DATA + 16'(16 * q), 32'h0, $sformatf("MSIX_DATA(%0d)", q));
+      reg_expect(REG_MSIX_CTRL + 16'(16 * q), 32'h1, $sformatf("MSIX_CTRL(%0d)", q));
+    end
+
+    // Writable bits
+    board.note("checking writable bits and strobes");
+    check_field(REG_QUEUE_ENABLE, 32'h0000_FFFF, "QUEUE_ENABLE");
+    check_field(REG_CPL_TIMEOUT, 32'h0000_FFFF, "CPL_TIMEOUT");
+    for (int q = 0; q < 16; q++) begin
+      check_field(REG_CQ_BASE_LO + 16'(16 * q), 32'hFFFF_FF00, $sformatf("CQ_BASE_LO(%0d)", q));
+      check_field(REG_CQ_BASE_HI + 16'(16 * q), 32'h0000_FFFF, $sformatf("CQ_BASE_HI(%0d)", q));
+      check_field(REG_MSIX_ADDR_LO + 16'(16 * q), 32'hFFFF_FFFC, $sformatf("MSIX_ADDR_LO(%0d)", q));
+      check_field(REG_MSIX_ADDR_HI + 16'(16 * q), 32'h0000_FFFF, $sformatf("MSIX_ADDR_HI(%0d)", q));
+      check_field(REG_MSIX_DATA + 16'(16 * q), 32'hFFFF_FFFF, $sformatf("MSIX_DATA(%0d)", q));
+    end
+    check_field(REG_MSIX_CTRL + 16'h0050, 32'h0000_0001, "MSIX_CTRL(5)");
+    reg_write(REG_MSIX_CTRL + 16'h0050, 32'h1);
+
+    // Byte strobes
+    reg_write(REG_MSIX_DATA + 16'h0070, 32'h1122_3344);
+    axil_write(REG_MSIX_DATA + 16'h0070, 32'hAABB_CCDD, 4'b0101, value[1:0], value[2]);
+    reg_expect(REG_MSIX_DATA + 16'h0070, 32'h11BB_33DD, "MSIX_DATA(7) after a strobed write");
+    axil_write(REG_MSIX_DATA + 16'h0070, 32'h5566_7788, 4'b1000, value[1:0], value[2]);
+    reg_expect(REG_MSIX_DATA + 16'h0070, 32'h55BB_33DD, "MSIX_DATA(7) after a one-byte write");
+    axil_write(REG_QUEUE_ENABLE, 32'hFFFF_FFFF, 4'b0010, value[1:0], value[2]);
+    reg_expect(REG_QUEUE_ENABLE, 32'h0000_FF00, "QUEUE_ENABLE after a strobed write");
+    reg_write(REG_QUEUE_ENABLE, 32'h0);
+
+    // Read-only registers keep their value
+    axil_write(REG_ID, 32'h0, 4'hF, value[1:0], value[2]);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    axil_write(REG_RING_STATE + 16'h0030, 32'hFFFF_FFFF, 4'hF, value[1:0], value[2]);
+    reg_expect(REG_RING_STATE + 16'h0030, 32'h0, "RING_STATE(3) after a write");
+    axil_write(REG_MSIX_PENDING, 32'hFFFF_FFFF, 4'hF, value[1:0], value[2]);
+    reg_expect(REG_MSIX_PENDING, 32'h0, "MSIX_PENDING after a write");
+
+    // Unlisted addresses
+    board.note("checking unlisted addresses");
+    check_unlisted(16'h0028);
+    check_unlisted(16'h002C);
+    check_unlisted(16'h0034);
+    check_unlisted(16'h0040);
+    check_unlisted(16'h00FC);
+    check_unlisted(16'h010C);
+    check_unlisted(16'h01FC);
+    check_unlisted(16'h0300);
+    check_unlisted(16'h1000);
+    check_unlisted(16'hFFFC);
+    reg_expect(REG_QUEUE_ENABLE, 32'h0, "QUEUE_ENABLE after unlisted writes");
+    reg_expect(REG_CPL_TIMEOUT, 32'h0, "CPL_TIMEOUT after unlisted writes");
+    set_timeout(TIMEOUT_RESET);
+
+    // A counter cleared in the cycle of an event
+    sweep_clear();
+    check_counters("after the clear sweep");
+
+    // Gets whose writes need more posted data credits than there are
+    board.note("holding htx_pd_limit 8 credits ahead, below one 256-byte write");
+    setup_all(1'b1);
+    enable_queues(16'hFDFF);
+    void'(post_get(0, 256, 0, 0, 1'b1));
+    void'(post_get(0, 512, 0, 0, 1'b1));
+    void'(post_get(1, 1000, 0, 0, 1'b1));
+
+    // A doorbell for a disabled queue is kept
+    descriptor = post_get(9, 300, 1, 2, 1'b1);
+    set_mask(3, 1'b1);
+    void'(post_put(3, 1000, 0, 0, 1'b1));
+    ring_all();
+    wait_quarantine();
+    core_cycles(4000);
+    if (board.posted[0].size() != 2 || board.posted[1].size() != 1)
+      board.fail("a get retired before its data could be written");
+    if (descriptor.issued != 0) board.fail("a disabled queue started its descriptor");
+    reg_expect(REG_RING_STATE + 16'h0090, 32'h0000_0001, "RING_STATE(9) while disabled");
+    board.note("raising the posted data credits and enabling queue 9");
+    board.credit_buffer[HOST] = '{16, 256, 16};
+    enable_queues(16'hFFFF);
+    wait_idle(20000.0, "gets behind posted data credits and the disabled queue");
+
+    // Retire while masked, then unmask
+    reg_expect(REG_MSIX_PENDING, 32'h0000_0008, "MSIX_PENDING after a masked retire");
+    void'(post_get(3, 100, 0, 0, 1'b1));
+    board.doorbell(3);
+    wait_idle(20000.0, "second masked retire");
+    reg_expect(REG_MSIX_PENDING, 32'h0000_0008, "MSIX_PENDING after two masked retires");
+    set_mask(3, 1'b0);
+    wait_idle(20000.0, "unmask");
+    reg_expect(REG_MSIX_PENDING, 32'h0000_0000, "MSIX_PENDING after unmask");
+    void'(post_put(3, 10, 0, 0, 1'b1));
+    void'(post_put(3, 10, 0, 0, 1'b0));
+    void'(post_put(3, 10, 0, 0, 1'b1));
+    board.doorbell(3);
+    wait_idle(20000.0, "unmasked retires");
+
+    // Mask writes that meet a retire
+    time_retire(4, retire_cycles);
+    board.note($sformatf("masking vectors around retires %0d cycles after the doorbell", retire_cycles));
+    for (int step = 0; step < 16; step++)
+      mask_race(4 + step % 8, retire_cycles - 64 + 5 * step, sent, pending);
+    board.note($sformatf("messages sent before the mask %0d times, left pending %0d times", sent, pending));
+    if (sent == 0 || pending == 0) board.fail("the mask writes never met a retire");
+
+    // Few credits of every kind, withheld at random
+    board.note("running traffic on few credits withheld at random");
+    toggling = 1'b1;
+    fork
+      toggle_credits();
+    join_none
+    random_wave(2, 3000, 10, 120000.0, "traffic on few credits");
+    toggling = 1'b0;
+    wait_idle(40000.0, "credits released");
+    check_counters("registers");
+    check_rings("registers");
+  endtask
+
+
