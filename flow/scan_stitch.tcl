@@ -1,0 +1,144 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+
+# place cells roughly
+# The stock step skips this placement once every pin is fixed, and the
+# chains are ordered by location.
+set placed 0
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    incr placed
+  }
+}
+if {$placed < [llength [$block getInsts]] / 2} {
+  puts "scan stitch: placing cells for chain order"
+  global_placement -skip_io -density [place_density_with_lb_addon]
+}
+
+# sort flops by tree
+# Chains 0 to 13 take the core_clk tree and 14 and 15 the half_clk tree,
+# as the constraints expect, in about the ratio of their flops. No chain
+# leaves its tree, so none needs a lockup latch.
+set chains_of [dict create core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13} half_clk {14 15}]
+set chain_limit 1000
+set chains [dict create]
+set total 0
+dict for {clock indices} $chains_of {
+  set flops {}
+  foreach cell [all_registers -edge_triggered -clock $clock] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  set count [llength $flops]
+  set length [expr {($count + [llength $indices] - 1) / [llength $indices]}]
+  puts "scan stitch: $clock has $count scan flops in [llength $indices] chains of up to $length"
+  if {$length > $chain_limit} {
+    puts "scan stitch: chains of $length exceed the limit of $chain_limit, which the floorplan check reports"
+  }
+  incr total $count
+
+  # cut bands
+  # Each chain takes one band of the strip, runs east along its lower half
+  # and comes back west along its upper half, so it starts and ends near
+  # the scan ports at the west end.
+  set by_y [lsort -integer -index 1 [lmap inst $flops {
+    list $inst [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0]
+  }]]
+  set start 0
+  foreach index $indices {
+    set band [lrange $by_y $start [expr {$start + $length - 1}]]
+    incr start $length
+    set half [expr {[llength $band] / 2}]
+    set east [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]]
+    set west [lsort -integer -decreasing -index 2 [lrange $band $half end]]
+    dict set chains $index [lmap entry [concat $east $west] {lindex $entry 0}]
+  }
+}
+
+# check coverage
+set all_scan 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr all_scan
+  }
+}
+if {$all_scan != $total} {
+  error "scan stitch: $all_scan scan flops, but only $total lie in the core_clk or half_clk tree"
+}
+
+proc find_port {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  return $bterm
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# stitch chains
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+dict for {index flops} $chains {
+  if {![llength $flops]} {
+    error "scan stitch: chain $index is empty"
+  }
+
+  # connect scan_in
+  set bterm [find_port "scan_in\[$index\]"]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $bterm connect $net
+  }
+  [[lindex $flops 0] findITerm SI] connect $net
+
+  # link flops
+  for {set i 1} {$i < [llength $flops]} {incr i} {
+    set net [output_net [lindex $flops [expr {$i - 1}]]]
+    [[lindex $flops $i] findITerm SI] connect $net
+  }
+
+  # connect scan_out
+  # The port was tied low until now. Its tie cell goes with the old net.
+  set bterm [find_port "scan_out\[$index\]"]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    if {[llength [$old getBTerms]] == 0} {
+      set loads 0
+      set ties {}
+      foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend ties [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach tie $ties {
+          odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+  $bterm connect [output_net [lindex $flops end]]
+
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  puts $report "chain $index [llength $flops] [$first getName] [$last getName]"
+  puts "scan stitch: chain $index, [llength $flops] flops, [$first getName] to [$last getName]"
+}
+close $report

@@ -1,0 +1,50 @@
+Flow runs
+=========
+
+Setup WNS and TNS are the ``core_clk`` figures at the slow corner, and hold is
+the worst at the fast corner. Before the clock tree, clocks are ideal and hold
+is not yet repaired. Area is the standard cells without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`001 <001-first-synthesis>`
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,923
+   * - :doc:`002 <002-first-placement>`
+     - detailed placement
+     - -46.4
+     - -2,915
+     - -13.4
+     - 1.53% of tiles (placer)
+     - not routed
+     - 16,247
+   * - :doc:`003 <003-measured-outline>`
+     - detailed placement
+     - -83.3
+     - -1,518
+     - -14.0
+     - 1.94% of tiles (placer)
+     - not routed
+     - 15,851
+   * - :doc:`004 <004-pin-order>`
+     - detailed placement
+     - -27.4
+     - -838
+     - -13.4
+     - 1.65% of tiles (placer)
+     - not routed
+     - 15,847
