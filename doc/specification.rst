@@ -10,7 +10,7 @@ completion entry to host memory and raises MSI-X.
 
 The block is a strip between the host-side PCIe controller on its south edge and
 the fabric-side controller on its north edge. It is built in ASAP7 at 1062.5 MHz,
-holds about 50,000 standard cells and seven SRAM macros, and is hardened flat as
+holds about 107,000 standard cells and seven SRAM macros, and is hardened flat as
 one level named ``rma_engine``. A hardened partition was not chosen, because a
 flat run of this size takes under two hours on eight cores and flat timing sees
 the clock-tree and crossing paths at the east end of the strip.
@@ -289,9 +289,29 @@ the first scan netlist with its macros.
    * - core at 54% utilization
      - 28,812
 
-A 4:1 rectangle of 28,812 um2 is 339.5 x 84.9 um, so the core is planned at
-340 x 85 um. The standard-cell figure is an estimate, and it is replaced by the
-measured one at the first synthesis. The outline is fixed at RTL freeze.
+A 4:1 rectangle of 28,812 um2 is 339.5 x 84.9 um, so the core was planned at
+340 x 85 um. The first synthesis replaced the estimate. The plan expected about
+50,000 cells, and the full RTL came to 122,854 instances. After the reassembly
+unit was reduced it is 106,550 instances with 22,073 flip-flops (runs 001 and
+003 in ``runs/``).
+
+.. list-table:: Core area (measured, run 003)
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells of the scan netlist
+     - 16,156
+   * - macros
+     - 7,959
+   * - total
+     - 24,115
+   * - core at 54% utilization
+     - 44,657
+
+A 4:1 rectangle of 44,657 um2 is 422.6 x 105.7 um, so the core is 422.28 x
+105.57 um, with a margin of 1.08 um to the die edge on every side. The outline
+is fixed at RTL freeze, which has not been declared yet.
 
 Along the strip
 ~~~~~~~~~~~~~~~
@@ -316,8 +336,9 @@ Along the strip
      - 176
      - the four bank macros as a 2x2 block
    * - total
-     - 308 of 340
-     - 32 um of margin
+     - 308 of 340 (plan)
+     - the measured core is 422 um wide, which leaves the extra width to the
+       logic around the macros
 
 The control macros lie flat, so the ring macro is 84 um long and the scatter
 macro stacked on it 42 um, which with halos gives 90 um. The four bank macros
@@ -347,22 +368,22 @@ the edge.
      - ``frx_``, ``ftx_``
      - 1,318
      - M5, M7
-     - 340
+     - 422
    * - south
      - ``hrx_``, ``htx_``
      - 806
      - M5, M7
-     - 340
+     - 422
    * - west
      - clocks, resets, test, scan, ``s_axil_``
      - 153
      - M4, M6
-     - 85
+     - 106
 
 On the north edge, 1,318 pins on two layers give 659 pins per layer over
-340 um, one every 0.52 um. That is about 10 tracks of M5 (0.048 um pitch) or 8 of
-M7 (0.064 um pitch) for each pin. The south edge has 806 pins, one every 0.84 um on
-each layer, and the west end 153 pins, one every 1.1 um on each layer.
+422 um, one every 0.64 um. That is about 13 tracks of M5 (0.048 um pitch) or 10 of
+M7 (0.064 um pitch) for each pin. The south edge has 806 pins, one every 1.05 um on
+each layer, and the west end 153 pins, one every 1.4 um on each layer.
 
 Signals route on M1 to M7. The power grid uses M8 and M9 only.
 
@@ -423,12 +444,14 @@ enable tied to ``scan_en``. The wrapper ORs its domain's reset into the enable.
 Trees
 ~~~~~
 
-Both roots are at the west end, and the strip runs about 340 um east. A chained
+Both roots are at the west end, and the strip runs about 422 um east. A chained
 trunk would add about 40 ps for each 75 um and put about 170 ps between its first
 and last tap, which is twice the skew limit. Each clock instead gets a balanced
 one-dimensional tree of placed buffers, built by the project's own script. An
 untapped feed on M7 runs from the root to the middle of the strip and branches
-symmetrically to taps near x = 60, 140, 230 and 310 um, all at the same depth.
+symmetrically to taps near one eighth, three eighths, five eighths and seven
+eighths of the strip (x = 53, 158, 264 and 369 um at the measured width), all at
+the same depth.
 The two trees run side by side with matched stages, and the smaller ``half_clk``
 tree is padded to the same leaf depth, so that their arrivals track each other
 along the strip. The tree builder makes the leaf trees from the taps. Macro clock
