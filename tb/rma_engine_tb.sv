@@ -376,6 +376,13 @@ module rma_engine_tb;
         if (reads_open == 0) board.fail("read response without a read");
         else reads_open--;
       end
+
+      // Take one write and one read at a time
+      if ((aw_taken > 0 || writes_open > 0) && s_axil_awready)
+        board.fail("awready is 1 while a write address waits for its response");
+      if ((w_taken > 0 || writes_open > 0) && s_axil_wready)
+        board.fail("wready is 1 while write data waits for its response");
+      if (reads_open > 0 && s_axil_arready) board.fail("arready is 1 while a read waits for its response");
     end
     seen_awready = s_axil_awready;
     seen_wready = s_axil_wready;
@@ -607,7 +614,7 @@ module rma_engine_tb;
   int scatter_next;
 
   initial begin
-    region_next = '{64'h1000_0000_0000, 64'h2000_0000_0000, 64'h3000_0000_0000, 64'h4000_0000_0000};
+    region_next = '{64'h0010_0000_0000, 64'h0020_0000_0000, 64'h0030_0000_0000, 64'h0050_0000_0000};
     scatter_next = 0;
   end
 
@@ -616,7 +623,9 @@ module rma_engine_tb;
     longint unsigned address;
     address = ((region_next[region] + 4095) & ~longint'(4095)) + longint'(offset);
     region_next[region] = address + longint'(length) + 64;
-    return address;
+
+    // Vary address bits [47:40] above the region
+    return address | (longint'($urandom_range(0, 255)) << 40);
   endfunction
 
   function automatic rma_tb_descriptor post_put(int queue, int length, int source_offset, int destination_offset,

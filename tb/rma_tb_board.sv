@@ -385,7 +385,7 @@ package rma_tb_board_pkg;
     function int fate_status(int port, fate_t fate);
       case (fate)
         FATE_NORMAL, FATE_WRONG_PORT: return STATUS_SUCCESS;
-        FATE_DROPPED, FATE_LATE, FATE_FIRST_LATE: return STATUS_TIMEOUT;
+        FATE_DROPPED, FATE_LATE, FATE_FIRST_LATE, FATE_LATE_REVERSED: return STATUS_TIMEOUT;
         default: return (port == HOST) ? STATUS_HOST_ERROR : STATUS_FABRIC_ERROR;
       endcase
     endfunction
@@ -465,7 +465,8 @@ package rma_tb_board_pkg;
         fate = descriptor.fate[index];
         if (stale) fate = FATE_NORMAL;
         descriptor.read_status.push_back(fate_status(port, fate));
-        if (fate == FATE_DROPPED || fate == FATE_LATE || fate == FATE_FIRST_LATE) begin
+        if (fate == FATE_DROPPED || fate == FATE_LATE || fate == FATE_FIRST_LATE ||
+            fate == FATE_LATE_REVERSED) begin
           read.state = READ_DOOMED;
           expect_count(COUNT_TIMEOUT, 1'b1);
           if (descriptor.retire_not_before < $realtime + timeout_ns() - cycles_ns(64))
@@ -530,6 +531,12 @@ package rma_tb_board_pkg;
                              $realtime - read.issued));
             if (tlp.ending) begin
               reads[tlp.tag].ended = 1'b1;
+              uncount(tlp.tag);
+            end
+
+            // Quarantine a tag whose read failed with bytes still missing
+            if (!tlp.ending && (tlp.header[21:19] != 0 || tlp.header[18] || tlp.err_beat >= 0)) begin
+              reads[tlp.tag].state = READ_FAILED;
               uncount(tlp.tag);
             end
           end else begin

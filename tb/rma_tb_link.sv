@@ -141,13 +141,13 @@ module rma_tb_link
   // Queue the completions of one read
   function automatic void respond(int tag, int serial, longint unsigned address, int length, fate_t fate);
     rma_tb_response response;
+    rma_tb_response rest;
     rma_tb_tlp split;
     rma_tb_tlp stray;
     longint unsigned start;
     longint unsigned finish;
     longint unsigned cut;
     int failing;
-    int index;
     real delay;
 
     if (fate == FATE_DROPPED) return;
@@ -190,6 +190,21 @@ module rma_tb_link
       FATE_FIRST_LATE: begin
         while (response.splits.size() > 1) void'(response.splits.pop_back());
       end
+      FATE_LATE_REVERSED: response.splits.reverse();
+
+      // Send an error for the tail ahead of the earlier splits
+      FATE_ERROR_AHEAD: begin
+        failing = (response.splits.size() > 1) ? $urandom_range(1, response.splits.size() - 1) : 0;
+        start = address + longint'(length) - longint'(response.splits[failing].header[51:40]);
+        while (response.splits.size() > failing) void'(response.splits.pop_back());
+        split = new();
+        split.header = make_header(KIND_CPL, 0, 1'b0, CPL_UNSUPPORTED, 4'h0, 4'h0, tag, int'(finish - start) % 4096,
+                                   start, 0);
+        split.meta = META_COMPLETION;
+        split.tag = tag;
+        split.serial = serial;
+        response.splits.push_front(split);
+      end
       default: ;
     endcase
 
@@ -201,7 +216,8 @@ module rma_tb_link
     // Set the due time
     delay = board.latency_ns[PORT];
     if (board.jitter_ns[PORT] > 0.0) delay += board.jitter_ns[PORT] * real'($urandom_range(0, 1000)) / 1000.0;
-    if (fate == FATE_LATE || fate == FATE_FIRST_LATE) delay = 1.5 * board.timeout_ns();
+    if (fate == FATE_LATE || fate == FATE_FIRST_LATE || fate == FATE_LATE_REVERSED)
+      delay = 1.5 * board.timeout_ns();
     if (fate == FATE_WRONG_PORT) begin
       delay += 400.0;
       stray = new();
@@ -214,7 +230,20 @@ module rma_tb_link
     end
     response.due = $realtime + delay;
 
-    // Keep the list in due order
+    // Hold the earlier splits back for half a timeout behind the error
+    if (fate == FATE_ERROR_AHEAD && response.splits.size() > 1) begin
+      rest = new();
+      rest.tag = tag;
+      rest.due = response.due + 0.5 * board.timeout_ns();
+      while (response.splits.size() > 1) rest.splits.push_front(response.splits.pop_back());
+      queue_response(rest);
+    end
+    queue_response(response);
+  endfunction
+
+  // Keep the list in due order
+  function automatic void queue_response(rma_tb_response response);
+    int index;
     index = pending.size();
     while (index > 0 && pending[index - 1].due > response.due) index--;
     pending.insert(index, response);

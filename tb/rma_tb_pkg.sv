@@ -80,7 +80,9 @@ package rma_tb_pkg;
     FATE_DROPPED,
     FATE_LATE,
     FATE_FIRST_LATE,
-    FATE_WRONG_PORT
+    FATE_WRONG_PORT,
+    FATE_LATE_REVERSED,
+    FATE_ERROR_AHEAD
   } fate_t;
 
   // Injected TLP purposes
@@ -104,6 +106,7 @@ package rma_tb_pkg;
   localparam int READ_DOOMED = 1;
   localparam int READ_STALE = 2;
   localparam int READ_MAYBE_STALE = 3;
+  localparam int READ_FAILED = 4;
 
   // Build a header
   function automatic logic [127:0] make_header(logic [7:0] kind, int dwords, bit poisoned, int status,

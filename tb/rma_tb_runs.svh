@@ -207,6 +207,43 @@
     check_rings("mixed");
   endtask
 
+  // Clear every counter with no event near and read it back
+  task automatic clear_counters(string when);
+    for (int c = 0; c < COUNTERS; c++) begin
+      reg_write(REG_WIN_DROP + 16'(4 * c), $urandom() | 32'h1);
+      board.count_min[c] = 0;
+      board.count_max[c] = 0;
+    end
+    check_counters(when);
+  endtask
+
+  // Alternate host-reported and fabric-reported retires through every slot
+  task automatic status_sweep();
+    localparam int FIRST_ENTRY = 128;
+    int pass;
+    int slot;
+    board.note("sweeping every slot twice with failing gets and short puts in turn");
+    board.write_scatter(FIRST_ENTRY, allocate(GET_DESTINATION, 64, 0), 64);
+    board.write_scatter(FIRST_ENTRY + 1, allocate(GET_DESTINATION, 64, 0), 0);
+    for (int round = 0; round < 4; round++) begin
+      for (int q = 0; q < 16; q++) begin
+        for (int i = 0; i < 8; i++) begin
+          pass = (8 * round + i) / 16;
+          slot = board.next_slot[q];
+
+          // Get with status 5 on one slot parity, put with status 0 on the other
+          if ((slot + pass) % 2 == 0)
+            void'(board.post(q, 2, pass == 0, 1'b1, 100, FIRST_ENTRY,
+                             allocate(GET_SOURCE, 100, $urandom_range(0, 255))));
+          else
+            void'(post_put(q, 4, $urandom_range(0, 255), $urandom_range(0, 255), pass == 1));
+        end
+      end
+      ring_all();
+      wait_idle(40000.0, "slot sweep");
+    end
+  endtask
+
   // Errors run
   task automatic run_errors();
     rma_tb_descriptor descriptor;
@@ -255,6 +292,8 @@
     offer_raw(HOST, make_header(KIND_CPLD, 1, 1'b0, 0, 4'h0, 4'h0, 200, 4, 0, 0), 1, META_UNEXPECTED, -1);
     core_cycles(400);
     check_counters("drops during the reset quarantine");
+    board.note("clearing every counter while idle");
+    clear_counters("counters cleared while idle");
 
     // Reads that fail in every way
     board.note("posting reads that fail");
@@ -307,6 +346,21 @@
     wait_quarantine();
     wait_idle(40000.0, "failing reads");
     check_counters("failing reads");
+    status_sweep();
+    check_counters("slot sweep");
+
+    // Time out a read on every tag
+    board.note("dropping 80 reads so that every tag times out");
+    board.tags_seen = '0;
+    for (int q = 0; q < 5; q++) begin
+      descriptor = post_put(q, 4096, 0, 0, 1'b1);
+      foreach (descriptor.fate[i]) descriptor.fate[i] = FATE_DROPPED;
+    end
+    ring_all();
+    wait_idle(40000.0, "timeouts on every tag");
+    if ($countones(board.tags_seen) < 64)
+      board.fail($sformatf("only %0d tags were used before the timeouts", $countones(board.tags_seen)));
+    check_counters("timeouts on every tag");
 
     // A late first split must not free its tag while every tag is busy
     board.note("timing out a read under full load and sending only its first split late");
@@ -314,11 +368,47 @@
     set_timeout(48);
     descriptor = post_put(0, 1024, 0, 0, 1'b1);
     descriptor.fate[1] = FATE_FIRST_LATE;
+
+    // Late splits in reverse order, and an error ahead of earlier splits
+    board.note("sending late splits last-first and error completions ahead of earlier splits");
+    descriptor = post_put(1, 1024, 0, 0, 1'b1);
+    descriptor.fate[2] = FATE_LATE_REVERSED;
+    descriptor = post_get(2, 1024, 0, 0, 1'b1);
+    descriptor.fate[1] = FATE_LATE_REVERSED;
+    descriptor = post_put(3, 1024, 0, 0, 1'b1);
+    descriptor.fate[1] = FATE_ERROR_AHEAD;
+    descriptor = post_get(4, 1024, 0, 0, 1'b1);
+    descriptor.fate[2] = FATE_ERROR_AHEAD;
+    descriptor = post_put(5, 2048, 64, 0, 1'b1);
+    descriptor.fate[3] = FATE_ERROR_AHEAD;
+    descriptor.fate[5] = FATE_LATE_REVERSED;
     for (int i = 0; i < 14; i++) for (int q = 13; q < 16; q++) void'(post_put(q, 4096, 0, 0, 1'b0));
     for (int i = 0; i < 14; i++) void'(post_get(12, 4096, 0, 0, 1'b0));
     ring_all();
     wait_idle(80000.0, "late first split");
     check_counters("late first split");
+
+    // Tags of reads that failed on their last byte come back at once
+    board.note("failing reads on their last completion, then loading all 64 tags");
+    board.latency_ns = '{1000.0, 1000.0};
+    set_timeout(TIMEOUT_RESET);
+    for (int q = 0; q < 8; q++) begin
+      descriptor = post_put(q, 1024, 0, 0, 1'b0);
+      descriptor.fate[q % 4] = (q < 4) ? FATE_POISONED : FATE_UNSUPPORTED;
+      descriptor = post_get(8 + q, 1024, 0, 0, 1'b0);
+      descriptor.fate[q % 4] = (q < 4) ? FATE_ABORT : FATE_ERR_FLAG;
+    end
+    ring_all();
+    wait_idle(40000.0, "reads failing on their last completion");
+    board.max_outstanding = 0;
+    for (int i = 0; i < 3; i++) for (int q = 0; q < 8; q++) void'(post_put(q, 4096, 0, 0, 1'b0));
+    ring_all();
+    wait_idle(60000.0, "full load after failed reads");
+    board.note($sformatf("%0d tags in use at once after the failed reads", board.max_outstanding));
+    if (board.max_outstanding < 64)
+      board.fail($sformatf("only %0d tags were in use at once after reads that failed on their last byte",
+                           board.max_outstanding));
+    check_counters("late first split and full load");
     check_rings("errors");
   endtask
 
@@ -540,6 +630,27 @@
     reg_expect(address, 32'h0, $sformatf("%s after writing zero", name));
   endtask
 
+  // Write alternate byte lanes and check that only they change
+  task automatic check_lanes(logic [15:0] address, logic [31:0] mask, string name);
+    logic [31:0] expected;
+    logic [31:0] value;
+    logic [3:0] strobe;
+    logic [1:0] response;
+    bit dropped;
+    expected = $urandom();
+    reg_write(address, expected);
+    expected &= mask;
+    for (int step = 0; step < 2; step++) begin
+      strobe = step == 0 ? 4'b0101 : 4'b1010;
+      value = ~expected ^ (32'($urandom()) & 32'h0101_0101);
+      axil_write(address, value, strobe, response, dropped);
+      if (response != 2'b00 || dropped) board.fail($sformatf("strobed write to %s got response %0d", name, response));
+      for (int lane = 0; lane < 4; lane++)
+        if (strobe[lane]) expected[8*lane+:8] = value[8*lane+:8] & mask[8*lane+:8];
+      reg_expect(address, expected, $sformatf("%s after a write with strobes %b", name, strobe));
+    end
+  endtask
+
   // An unlisted address answers SLVERR and changes nothing
   task automatic check_unlisted(logic [15:0] address);
     logic [31:0] value;
@@ -701,6 +812,13 @@
       check_field(REG_MSIX_ADDR_LO + 16'(16 * q), 32'hFFFF_FFFC, $sformatf("MSIX_ADDR_LO(%0d)", q));
       check_field(REG_MSIX_ADDR_HI + 16'(16 * q), 32'h0000_FFFF, $sformatf("MSIX_ADDR_HI(%0d)", q));
       check_field(REG_MSIX_DATA + 16'(16 * q), 32'hFFFF_FFFF, $sformatf("MSIX_DATA(%0d)", q));
+    end
+    for (int q = 0; q < 16; q++) begin
+      check_lanes(REG_CQ_BASE_LO + 16'(16 * q), 32'hFFFF_FF00, $sformatf("CQ_BASE_LO(%0d)", q));
+      check_lanes(REG_CQ_BASE_HI + 16'(16 * q), 32'h0000_FFFF, $sformatf("CQ_BASE_HI(%0d)", q));
+      check_lanes(REG_MSIX_ADDR_LO + 16'(16 * q), 32'hFFFF_FFFC, $sformatf("MSIX_ADDR_LO(%0d)", q));
+      check_lanes(REG_MSIX_ADDR_HI + 16'(16 * q), 32'h0000_FFFF, $sformatf("MSIX_ADDR_HI(%0d)", q));
+      check_lanes(REG_MSIX_DATA + 16'(16 * q), 32'hFFFF_FFFF, $sformatf("MSIX_DATA(%0d)", q));
     end
     check_field(REG_MSIX_CTRL + 16'h0050, 32'h0000_0001, "MSIX_CTRL(5)");
     reg_write(REG_MSIX_CTRL + 16'h0050, 32'h1);
