@@ -1,0 +1,39 @@
+#!/bin/bash
+# Cell models from Liberty
+
+set -euo pipefail
+
+out_dir=${1:?usage: scan_cells.sh OUT_DIR}
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+mkdir -p "$out_dir/lib"
+
+# Unpack the typical libraries of every threshold
+script="$out_dir/cells.ys"
+: > "$script"
+for vt in RVT LVT SLVT; do
+  for group in AO INVBUF OA SIMPLE SEQ; do
+    source_lib=$(ls "$lib_dir"/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib* | head -1)
+    target_lib="$out_dir/lib/${group}_${vt}.lib"
+    if [[ $source_lib == *.gz ]]; then
+      zcat "$source_lib" > "$target_lib"
+    else
+      cp "$source_lib" "$target_lib"
+    fi
+    echo "read_liberty -ignore_miss_func $target_lib" >> "$script"
+  done
+done
+
+# Write the models
+# Clock gates have no latch group in the Liberty, so read_liberty skips them.
+# Their models come from tb/models/icg_cells.v.
+echo "write_verilog -noattr $out_dir/cells.v" >> "$script"
+echo "scan cells: reading $(grep -c read_liberty "$script") libraries"
+yosys -q "$script"
+
+# Add the physical-only cells
+for cell in TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL; do
+  if ! grep -q "^module $cell(" "$out_dir/cells.v"; then
+    printf 'module %s;\nendmodule\n' "$cell" >> "$out_dir/cells.v"
+  fi
+done
+echo "scan cells: $(grep -c '^module' "$out_dir/cells.v") models in $out_dir/cells.v"
