@@ -25,8 +25,8 @@ clock tree, routing, GDS or full sign-off run has been made yet.
 | utilization of the scan netlist with macros | 54% | 52.9% | flow run 004, ea3035c |
 | scan chains of at most 1,000 flops, 16 chains | 1,000 | 1,431 (open) | flow run 004, ea3035c |
 | size | about 50,000 cells (estimate) | 106,550 instances | flow run 003 |
-| mutants caught | 85% of 30, 70% of 20 | 76.7% and 70% (open) | `signoff --only mutants` |
-| RTL coverage | 90% of lines and branches | 99.6% and 99.1% | `signoff --only coverage` |
+| mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30) and 100% (20 of 20) | `signoff --only mutants`, eaf5b4b |
+| RTL coverage | 90% of lines and branches | 99.6% and 99.1% (not yet in CI) | `signoff --only coverage`, 26b486c |
 | insertion delay and skew | 350 ps, 80 ps | not measured (no clock tree) | |
 | hold buffers and delay cells | under 10% of cell area | not measured | |
 | setup and hold at sign-off, IR drop, DRC, LVS | `signoff` | not run | |
@@ -34,15 +34,19 @@ clock tree, routing, GDS or full sign-off run has been made yet.
 ## Status
 
 Closed: the full-size RTL (64 tags, seven macros) passes its five bench runs
-under `signoff`, the protocol models pass with their seeded faults caught, and the
-flow places the full design at 941.176 ps within the setup target.
+under `signoff`, with coverage and mutants above their bars; the protocol models
+pass with their seeded faults caught; the flow places the full design at
+941.176 ps within the setup target; a shift simulation passes a pattern through
+all 16 chains of the placed netlist (`make scan-shift`), and a four-state
+simulation of the synthesized netlist finds no control output unknown after
+reset (`make four-state`).
 
 Open, each with its figure in `signoff/pending`:
 
 - The cell count is about twice the estimate, and with 21,925 scan flops the 16
   chains cannot stay within 1,000 flops each.
-- The mutant score in the draw over all modules is below its bar. The survivors
-  are being answered with directed bench cases.
+- On the placed netlist four `scan_out` bits stay unknown after reset in
+  functional mode, because their chains end on flops without reset.
 - Clock trees, routing, GDS, the hand-off views and the full sign-off in both
   modes are not done.
 
@@ -78,5 +82,6 @@ runs the lock, design, bench and mutant checks of `signoff`, synthesis and the
 flow through placement, the floorplan and scan check (`scripts/check_floorplan.tcl`)
 and `signoff run --early` on the placed database. A check that misses an item
 listed in `signoff/pending` reports it as open. `make model` runs the protocol
-models and `make model-fault` their seeded faults, and `make latency` measures the
-completion latency.
+models and `make model-fault` their seeded faults, `make latency` measures the
+completion latency, and `make scan-shift` and `make four-state` (each with a
+`-fault` target) run the scan and reset simulations.
