@@ -65,3 +65,12 @@ export ENABLE_DPO = 0
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+# Each clock gets its own trunk to four taps, and the tree builder makes
+# only the leaf trees below them. Repair waits until the constraints have
+# been read again with the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)

@@ -19,7 +19,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-faults early
+.PHONY: synth floorplan place check-floorplan check-floorplan-faults early cts
 
 synth:
 	@mkdir -p $(FLOW_WORK)
@@ -47,3 +47,16 @@ check-floorplan-faults: place
 
 early: place
 	signoff run signoff/rma_engine.toml --early $(FLOW_RESULTS)/3_place.odb
+
+# The clock tree starts from the placed database of FLOW_VARIANT, or from a
+# copy of another variant's when FLOW_FROM names one. The hold margin is
+# given here because the floorplan's setup repair reads the same variable.
+cts:
+ifdef FLOW_FROM
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_WORK)/results/asap7/rma_engine/$(FLOW_FROM)/3_place.odb $(FLOW_WORK)/results/asap7/rma_engine/$(FLOW_FROM)/3_place.sdc $(FLOW_RESULTS)/
+endif
+	test -f $(FLOW_RESULTS)/3_place.odb
+	rm -f $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
+	$(ORFS) do-cts HOLD_SLACK_MARGIN=15
+	test -f $(FLOW_RESULTS)/4_cts.odb

@@ -48,3 +48,11 @@ is not yet repaired. Area is the standard cells without taps.
      - 1.65% of tiles (placer)
      - not routed
      - 15,847
+   * - :doc:`005 <005-clock-tree>`
+     - clock tree, setup repaired (hold repair not finished)
+     - 0.0
+     - 0
+     - -255.1 (before hold repair)
+     - not routed
+     - not routed
+     - not measured
