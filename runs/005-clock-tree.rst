@@ -256,9 +256,17 @@ Tool lines
 What was not run
 ----------------
 
-Hold repair and the detailed placement after it had not finished, so no
-final figures, no ``4_cts.odb`` of this run and no hold buffer count exist
-yet. The repair run used the hooks as they stood before two changes: the
+Hold repair was stopped after about 2,970 iterations because it was not
+converging: the worst hold slack had stayed at -190.0 ps for hundreds of
+iterations while the total fell only from -321,908 to -167,459 ps, with area up
+2.3%. The worst endpoint is a scan input::
+
+   2970 |  1 |  202 |  0 |  +2.3% | -189.984 | -167458.531 | u_reasm/write_main_data[162]$_DFF_P_/SI
+
+Scan shift paths run between neighbouring flops on leaves up to 310 ps apart, so
+hold buffers cannot close them; the spread of the tree has to come down first.
+No detailed placement, no ``4_cts.odb`` of this run and no hold buffer count
+exist. The repair run used the hooks as they stood before two changes: the
 trunk legalized and set FIRM ahead of the tree, and the clocks propagated
 ahead of the parasitic estimate after it. The final clock trunk hook was
 run only up to the tree and detailed placement, without repair, and the

@@ -49,10 +49,10 @@ is not yet repaired. Area is the standard cells without taps.
      - not routed
      - 15,847
    * - :doc:`005 <005-clock-tree>`
-     - clock tree, setup repaired (hold repair not finished)
+     - clock tree, setup repaired, hold repair stopped (not converging)
      - 0.0
      - 0
-     - -255.1 (before hold repair)
+     - -190.0 (repair stopped)
      - not routed
      - not routed
      - not measured
