@@ -10,8 +10,8 @@ block is a flat strip with seven SRAM macros between the host-side controller
 
 ![Placement density of run 004](runs/004-pin-order.png)
 
-The block is **not signed off**. It has been carried through placement, and no
-clock tree, routing, GDS or full sign-off run has been made yet.
+The block is **not signed off**. It has been carried through placement and a
+first clock tree, and no routing, GDS or full sign-off run has been made yet.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ clock tree, routing, GDS or full sign-off run has been made yet.
 | size | about 50,000 cells (estimate) | 106,550 instances | flow run 003 |
 | mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30) and 100% (20 of 20) | `signoff --only mutants`, eaf5b4b |
 | RTL coverage | 90% of lines and branches | 99.6% and 99.1% (not yet in CI) | `signoff --only coverage`, 26b486c |
-| insertion delay and skew | 350 ps, 80 ps | not measured (no clock tree) | |
+| insertion delay and skew | 350 ps, 80 ps | about 540 ps and up to 310 ps at the slow corner (open) | flow run 005, f2dd439 |
 | hold buffers and delay cells | under 10% of cell area | not measured | |
 | setup and hold at sign-off, IR drop, DRC, LVS | `signoff` | not run | |
 
@@ -47,8 +47,9 @@ Open, each with its figure in `signoff/pending`:
   chains cannot stay within 1,000 flops each.
 - On the placed netlist four `scan_out` bits stay unknown after reset in
   functional mode, because their chains end on flops without reset.
-- Clock trees, routing, GDS, the hand-off views and the full sign-off in both
-  modes are not done.
+- The first own clock tree (run 005) misses the insertion and skew targets, and
+  hold repair on it did not converge. Routing, GDS, the hand-off views and the
+  full sign-off in both modes are not done.
 
 ## Layout of the repository
 
