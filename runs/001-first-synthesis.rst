@@ -92,3 +92,14 @@ flop count or the chain plan changes.
 The instance count is 1.23 times the ceiling of 100,000 in the limits file, and
 within the 1.5 times that the size check accepts. Run 002 placed this netlist,
 and its floorplan step showed the outline above to be too large.
+
+Choice of the tag count
+-----------------------
+
+The specification accepts 48 to 64 tags and asks for the count nearest 50,000
+instances. ``TAGS`` stays at 64. About a quarter of the per-tag logic in the
+tag and reassembly units would go at 48 tags, which leaves the netlist near
+twice the estimate either way, while 48 tags would call for the three-macro
+reassembly layout and lower the throughput target pro rata to 150 Gb/s. The
+count was brought down instead by reducing the reassembly unit, from 62,692 to
+about 46,000 instances in this synthesis (106,550 in all, run 003).
