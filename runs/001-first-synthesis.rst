@@ -102,4 +102,5 @@ tag and reassembly units would go at 48 tags, which leaves the netlist near
 twice the estimate either way, while 48 tags would call for the three-macro
 reassembly layout and lower the throughput target pro rata to 150 Gb/s. The
 count was brought down instead by reducing the reassembly unit, from 62,692 to
-about 46,000 instances in this synthesis (106,550 in all, run 003).
+45,118 instances (23,134 plus two release engines of 10,992), which makes
+106,550 in all (run 003).
