@@ -173,11 +173,14 @@ First review
      - MX90 is not an orientation, and MXR90 put bank 1's pins on the south
        edge, facing the channel.
      - serious
-     - Bank 0 is placed in R90 with its pins south, and bank 1 in R270 with its
-       pins north.
-     - floorplan check in CI. Run 007 found that the router reaches no M4 pin
-       of a macro turned flat, in any of these orientations, while an upright
-       macro passes, so this finding is open again.
+     - Run 007 found that the router reaches no M4 pin of a macro turned flat,
+       in any orientation, while an upright macro passes. From run 008 every
+       macro stands upright, R0 with its pins west or MY with its pins east,
+       each facing the logic, in back-to-back pairs (the specification,
+       floorplan).
+     - floorplan check in CI (``make check-floorplan``: orientation and pin
+       side of each macro, with a mirrored and a flat bank as fault cases);
+       pin access in the global-route stage of run 008
    * - DR-21
      - Choosing the bank as ``(b xor s) & 1`` made in-order reads collide with
        the writes of interleaved 64-byte completions, giving about 2/3 of a beat

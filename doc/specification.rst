@@ -338,36 +338,48 @@ Along the strip
 .. list-table::
    :header-rows: 1
 
-   * - From west
+   * - From west (x in um from the core's edge)
      - Width (um)
      - Content
-   * - west end
-     - 30
-     - clock roots and muxes, reset synchronizers, AXI4-Lite logic, scan ports
-   * - control macros
-     - 90
-     - ring and scatter macros lying flat and stacked, with the splitter, tag and
-       notifier logic around them
-   * - gap
-     - 12
-     - tag context macro, between the tag logic and the reassembly block
-   * - reassembly block
-     - 176
-     - the four bank macros as a 2x2 block
-   * - total
-     - 308 of 340 (plan)
-     - the measured core is 422 um wide, which leaves the extra width to the
-       logic around the macros
+   * - west end, 0 to 48
+     - 48
+     - clock roots and muxes, reset synchronizers, AXI4-Lite logic, scan ports,
+       and the ring logic in front of the ring macro's pins
+   * - ring column, 48 to 65
+     - 16.7
+     - ring macro upright, pins west
+   * - scatter column, 69 to 86
+     - 16.7
+     - scatter macro (south) and tag context macro (north), upright, pins east,
+       back to back with the ring macro across a channel of two halos
+   * - control logic, 86 to 211
+     - 125
+     - splitter, tag and notifier logic in front of the scatter and context pins
+   * - bank 0 pair, 211 to 249
+     - 38
+     - bank 0 low half (pins west) and high half (pins east), back to back
+   * - reassembly logic, 249 to 319
+     - 70
+     - between the pairs, in front of bank 0's high and bank 1's low half
+   * - bank 1 pair, 319 to 357
+     - 38
+     - bank 1 low half (pins west) and high half (pins east), back to back
+   * - east end, 357 to 422
+     - 65
+     - reassembly logic in front of bank 1's high half
 
-The control macros lie flat, so the ring macro is 84 um long and the scatter
-macro stacked on it 42 um, which with halos gives 90 um. The four bank macros
-are rotated flat (84 x 16.72 um each) and form a 2x2 block centred in height in
-the east half. Two macros side by side are 168 um, which with halos gives 176 um.
-Bank 0 is placed in R90 with its pins on the south edge and bank 1 in R270 with
-its pins on the north edge. The host receive and transmit logic is in the south
-band and the fabric port logic in the north band. Each put beat crosses the
-block once, over the macros on M5 to M7, so the channels between the macros are
-kept free of cells by soft blockages.
+Every macro stands upright (16.72 um wide; 84, 42 and 28 um tall), centred in
+height on M4 tracks, with 9.7 um of rows above and 11.9 um below the 84 um
+macros. Its pins lie on M4 along one long edge and face the logic. Each
+back-to-back pair is two halos apart, so the channel between them holds no
+row, and a soft blockage covers it.
+
+The plan laid the macros flat, with bank 0 in R90 (pins south) and bank 1 in
+R270 (pins north) as a 2x2 block. Run 007 showed that the router reaches no M4
+pin of a macro turned flat: each would need a via inside the macro's M4
+blockage. Upright macros pass pin access. The host receive and transmit logic
+is still in the south band and the fabric port logic in the north band, and
+wide buses cross the macros on M5 to M7.
 
 Pins
 ~~~~
@@ -685,10 +697,10 @@ below about 0.125 ohm in effect.
 
 The grid uses M8 and M9 only, with via stacks down to the cell rails and to the
 macro pins. It is fed at bump pads of 16 um on a 50 um pitch, over the strap
-segments under each pad. With the macros lying flat their supply stripes run
-north-south, so only M8 reaches them, and the M8 pitch of each net over a macro is
-kept at 8 um or less. Strap widths are set from the workload's power at the first
-full pass.
+segments under each pad. With the macros upright their M4 supply stripes run
+east-west. M7 straps of 0.416 um cross them every 2 um, each net every 4 um, so
+that the 8.36 um register file meets both nets, and join the M9 straps above.
+Strap widths are set from the workload's power at the first full pass.
 
 Other margins
 ~~~~~~~~~~~~~

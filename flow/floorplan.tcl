@@ -35,24 +35,26 @@ proc place_at {inst x y orientation} {
   $inst setOrient $orientation
   $inst setLocation $x_dbu $y_dbu
 
-  # Shift a flat macro west by up to seven sites, so that its pins, which
-  # then face north or south, lie on the M5 tracks that reach them. A west
-  # shift only narrows the channel to a neighbour placed east of it.
-  if {$orientation in {R90 R270 MXR90 MYR90}} {
-    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-    lassign [$grid getGridPatternX 0] origin count pitch
+  # Move an upright macro north by up to seven rows, so that its pins,
+  # which lie on M4 and face west or east, are centred on M4 tracks and
+  # can be reached by a straight M4 wire from outside.
+  if {$orientation in {R0 R180 MX MY}} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    lassign [$grid getGridPatternY 0] origin count pitch
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] eq "SIGNAL"} break
     }
     for {set shift 0} {$shift < 8} {incr shift} {
-      $inst setLocation [expr {$x_dbu - $shift * $site_width}] $y_dbu
+      $inst setLocation $x_dbu [expr {$y_dbu + $shift * $row_height}]
       set pin [$iterm getBBox]
-      if {(([$pin xMin] + [$pin xMax]) / 2 - $origin) % $pitch == 0} break
+      if {(([$pin yMin] + [$pin yMax]) / 2 - $origin) % $pitch == 0} break
     }
     if {$shift == 8} {
-      error "floorplan: no site puts the pins of [$inst getName] on M5 tracks"
+      puts "floorplan: no row puts the pins of [$inst getName] on M4 tracks, kept at the first"
+      set shift 0
+      $inst setLocation $x_dbu $y_dbu
     }
-    set x_dbu [expr {$x_dbu - $shift * $site_width}]
+    set y_dbu [expr {$y_dbu + $shift * $row_height}]
   }
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %-28s %-5s at %7.2f %6.2f" [$inst getName] $orientation \
@@ -95,38 +97,38 @@ if {$macro_count != 7} {
   error "floorplan: expected 7 macros, found $macro_count"
 }
 
-# Each pair of macros that face each other with their pin-free edges is
-# two halos apart, so the channel between them holds no row.
+# Every macro stands upright, with its pins on M4 along its west edge (R0)
+# or its east edge (MY). Turned flat, the pins would need a via inside the
+# macro's M4 blockage, and the router finds no access to them (run 007).
+# Macros stand in pairs back to back, two halos apart, so the channel
+# between them holds no row, and each faces its pins to the logic.
 set halo $::env(MACRO_ROWS_HALO_X)
 set channel [expr {2 * $halo}]
 set core_width [expr {$core_right - $core_left}]
+set macro_height [height_of $ring]
+set macro_width [width_of $ring]
+set macro_y [expr {$middle_y - $macro_height / 2}]
 
-# place ring and scatter
-# Both lie flat and stacked around the middle of the west half. The ring
-# faces its pins south and the scatter memory north, away from each other.
-set flat_height [width_of $ring]
-set control_x [expr {$core_left + $core_width / 4 - [height_of $ring] / 2}]
-place_at $ring $control_x [expr {$middle_y - $channel / 2 - $flat_height}] R90
-place_at $scatter $control_x [expr {$middle_y + $channel / 2}] R270
+# place ring, scatter and tag context
+# The ring faces the west end, where its logic and the registers sit. The
+# scatter memory (south) and the tag context (north) stand behind it and
+# face the splitter and tag logic in the west half.
+set ring_x [expr {$core_left + 48.0}]
+place_at $ring $ring_x $macro_y R0
+set column_x [expr {[right_of $ring] + $channel}]
+place_at $scatter $column_x $macro_y MY
+place_at $context $column_x [expr {$macro_y + $macro_height - [height_of $context]}] MY
 
-# place reassembly block
-# The 2x2 block is centred in the east half. Bank 0 lies in R90 with its
-# pins south and bank 1 in R270 with its pins north (MXR90 would turn
-# bank 1's pins into the channel).
-set bank_length [height_of $bank0_lo]
-set block_x [expr {$core_left + 3 * $core_width / 4 - $bank_length - $channel / 2}]
-set south_y [expr {$middle_y - $channel / 2 - $flat_height}]
-set north_y [expr {$middle_y + $channel / 2}]
-place_at $bank0_lo $block_x $south_y R90
-place_at $bank0_hi [expr {[right_of $bank0_lo] + $channel}] $south_y R90
-place_at $bank1_lo $block_x $north_y R270
-place_at $bank1_hi [expr {[right_of $bank1_lo] + $channel}] $north_y R270
-
-# place tag context
-# It stands upright just west of bank 1 with its pins west, so the tag
-# logic lies on its far side from the reassembly block.
-set context_x [expr {[left_of $bank1_lo] - $channel - [width_of $context]}]
-place_at $context $context_x [expr {$middle_y + $channel / 2}] R0
+# place reassembly banks
+# Two pairs in the east half: bank 0 at about 5/8 of the strip and bank 1
+# at about 5/6. The logic between the pairs faces bank 0's high half and
+# bank 1's low half; the outer halves face the logic on the far sides.
+set bank0_x [expr {$core_left + 211.0}]
+place_at $bank0_lo $bank0_x $macro_y R0
+place_at $bank0_hi [expr {[right_of $bank0_lo] + $channel}] $macro_y MY
+set bank1_x [expr {$core_left + 319.0}]
+place_at $bank1_lo $bank1_x $macro_y R0
+place_at $bank1_hi [expr {[right_of $bank1_lo] + $channel}] $macro_y MY
 
 # add halos
 set macros [list $ring $scatter $context $bank0_lo $bank0_hi $bank1_lo $bank1_hi]
@@ -161,8 +163,8 @@ foreach inst $macros {
 }
 
 # block channels
-# Soft blockages keep the global placer out of the channels between the
-# macros, where wide buses cross on M5 to M7.
+# Soft blockages cover the channels between macros that stand back to
+# back. The halos already keep rows out of them.
 proc block_channel {from to} {
   set first [$from getBBox]
   set second [$to getBBox]
@@ -185,11 +187,9 @@ proc block_channel {from to} {
   $blockage setSoft
 }
 block_channel $ring $scatter
-block_channel $bank0_lo $bank1_lo
-block_channel $bank0_hi $bank1_hi
+block_channel $ring $context
 block_channel $bank0_lo $bank0_hi
 block_channel $bank1_lo $bank1_hi
-block_channel $context $bank1_lo
 puts "floorplan: [llength [$block getBlockages]] soft blockages"
 
 # order pins

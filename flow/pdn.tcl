@@ -21,19 +21,25 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
 set halo $::env(MACRO_ROWS_HALO_X)
 set halos [list $halo $halo $halo $halo]
 
-# flat macros
-# Turned by 90 degrees, the macros' M4 supply stripes run north-south.
-# M8 straps cross them every 4 um, each net every 8 um, and join the M9
-# straps above. M8 is used only over the macros, because pdngen fails on
-# M8 straps that run parallel to the cell rails in the core grid.
-define_pdn_grid -name flat_macros -voltage_domains CORE -macro -default \
-  -orient {R90 R270 MXR90 MYR90} -halo $halos
-add_pdn_stripe -grid flat_macros -layer M8 -width 1.0 -spacing 3.0 -pitch 8.0 -offset 2.0
-add_pdn_connect -grid flat_macros -layers {M4 M8}
-add_pdn_connect -grid flat_macros -layers {M8 M9} -cut_pitch {0.114 0.114}
-
 # upright macros
-# Their M4 stripes run east-west, so the M9 straps reach them directly.
-define_pdn_grid -name upright_macros -voltage_domains CORE -macro -default \
-  -orient {R0 R180 MX MY} -halo $halos
+# Every macro stands upright, so its M4 supply stripes run east-west and
+# the M9 straps cross them. A 16.72 um macro always lies under at least
+# one M9 strap of each net (a net's pitch is 10.8 um), and joins them by
+# via stacks. Flat macros are not used: their pins cannot be reached
+# (run 007).
+define_pdn_grid -name upright_macros -voltage_domains CORE -macro \
+  -cells {fakeram_256x128 fakeram_256x64} -orient {R0 R180 MX MY} -halo $halos
 add_pdn_connect -grid upright_macros -layers {M4 M9}
+
+# register file
+# The 8.36 um register file may miss one net's M9 straps, so it gets its
+# own M7 stripes across its M4 stripes, and M8 straps across those, which
+# the M9 straps cross. Each net has an M7 stripe every 4 um and an M8 strap
+# every 8 um.
+define_pdn_grid -name register_file -voltage_domains CORE -macro \
+  -cells {fakeregfile_64x64} -orient {R0 R180 MX MY} -halo $halos
+add_pdn_stripe -grid register_file -layer M7 -width 0.416 -spacing 1.584 -pitch 4.0 -offset 1.0
+add_pdn_stripe -grid register_file -layer M8 -width 1.0 -spacing 3.0 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid register_file -layers {M4 M7}
+add_pdn_connect -grid register_file -layers {M7 M8}
+add_pdn_connect -grid register_file -layers {M8 M9} -cut_pitch {0.114 0.114}

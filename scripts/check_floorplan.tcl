@@ -123,17 +123,18 @@ pass [format "placed design uses %.1f%% of the core" \
   [expr {100.0 * $placed_area / ([microns [$placed_core dx]] * [microns [$placed_core dy]])}]]
 
 # check macros
-# Bank 0 faces its pins south and bank 1 north. Pin sides are read from
-# the placed pin shapes, not from the orientation name.
+# Every macro stands upright, with its pins on M4 facing the logic west or
+# east of it: flat macros' pins cannot be reached by the router (run 007).
+# Pin sides are read from the placed pin shapes, not from the orientation.
 puts "check floorplan: macros"
 set expected [dict create \
-  u_ring/u_mem/u_macro {flat any} \
-  u_split/u_mem/u_macro {flat any} \
-  u_tag/u_ctx/u_macro {upright any} \
-  u_reasm/u_bank0_lo/u_macro {R90 south} \
-  u_reasm/u_bank0_hi/u_macro {R90 south} \
-  u_reasm/u_bank1_lo/u_macro {R270 north} \
-  u_reasm/u_bank1_hi/u_macro {R270 north}]
+  u_ring/u_mem/u_macro {upright west} \
+  u_split/u_mem/u_macro {upright east} \
+  u_tag/u_ctx/u_macro {upright east} \
+  u_reasm/u_bank0_lo/u_macro {upright west} \
+  u_reasm/u_bank0_hi/u_macro {upright east} \
+  u_reasm/u_bank1_lo/u_macro {upright west} \
+  u_reasm/u_bank1_hi/u_macro {upright east}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -161,19 +162,27 @@ dict for {name rule} $expected {
     miss "$name is $actual, expected $orientation"
   }
   if {$side ne "any"} {
-    set sum 0.0
+    set sum_x 0.0
+    set sum_y 0.0
     set count 0
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       lassign [$iterm getAvgXY] found x y
       if {$found} {
-        set sum [expr {$sum + $y}]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
         incr count
       }
     }
-    set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    set average [expr {$count ? $sum / $count : $middle}]
-    set facing [expr {$average < $middle ? "south" : "north"}]
+    if {$side in {west east}} {
+      set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set average [expr {$count ? $sum_x / $count : $middle}]
+      set facing [expr {$average < $middle ? "west" : "east"}]
+    } else {
+      set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set average [expr {$count ? $sum_y / $count : $middle}]
+      set facing [expr {$average < $middle ? "south" : "north"}]
+    }
     if {$facing ne $side} {
       miss "$name has its pins $facing, expected $side"
     } else {

@@ -4,8 +4,17 @@ read_db $::env(FAULT_INPUT)
 set block [ord::get_db_block]
 
 switch $::env(FAULT) {
+  mirror_bank1 {
+    # mirror bank 1's low half, which turns its pins into the channel
+    set inst [$block findInst u_reasm/u_bank1_lo/u_macro]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setOrient MY
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
   rotate_bank1 {
-    # turn bank 1 like bank 0, which faces its pins into the channel
+    # turn bank 1 flat, which puts its pins out of the router's reach
     set inst [$block findInst u_reasm/u_bank1_lo/u_macro]
     lassign [$inst getLocation] x y
     $inst setPlacementStatus PLACED
