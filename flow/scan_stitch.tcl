@@ -79,6 +79,24 @@ proc has_reset {inst} {
   return 0
 }
 
+# find clock groups
+# A register's group is the clock gate that drives its clock pin, or for
+# an ungated register the quarter of the core's width that holds it.
+set core [$block getCoreArea]
+set ::core_left [$core xMin]
+set ::core_width [$core dx]
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return [[$driver getInst] getName]
+    }
+  }
+  set x [lindex [$inst getLocation] 0]
+  return "tap[expr {min(3, max(0, ($x - $::core_left) * 4 / $::core_width))}]"
+}
+
 # sort flops by tree
 # Chains 0 to 13 take the core_clk tree and 14 and 15 the half_clk tree,
 # as the constraints expect, in about the ratio of their flops. No chain
@@ -103,21 +121,56 @@ dict for {clock indices} $chains_of {
   }
   incr total $count
 
-  # cut bands
-  # Each chain takes one band of the strip, runs east along its lower half
-  # and comes back west along its upper half, so it starts and ends near
-  # the scan ports at the west end.
-  set by_y [lsort -integer -index 1 [lmap inst $flops {
-    list $inst [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0]
-  }]]
+  # order by clock group
+  # A shift path between two registers on different clock branches sees
+  # the skew between the branches, and run 007 failed hold on about 17,000
+  # such paths. So a chain visits one clock group after the other: the
+  # registers of one clock gate, or for ungated registers those of one of
+  # the four taps, which the trunk step assigns by quarter of the core's
+  # width. Groups follow each other in 20 um slices from west to east,
+  # and a group's registers in a serpentine of 5.4 um stripes.
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [clock_group $inst] $inst
+  }
+  set keyed {}
+  dict for {group members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set min_y ""
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      if {$min_y eq "" || $y < $min_y} {
+        set min_y $y
+      }
+    }
+    set centre_x [expr {round($sum_x / [llength $members])}]
+    set centre_y [expr {round($sum_y / [llength $members])}]
+    set slice [expr {$centre_x / 20000}]
+    set key [expr {$slice * 10000000 + ($slice % 2 ? 9999999 - $centre_y : $centre_y)}]
+    set stripe_keyed {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set stripe [expr {($y - $min_y) / 5400}]
+      lappend stripe_keyed [list $inst [expr {$stripe * 10000000 + ($stripe % 2 ? 9999999 - $x : $x)}]]
+    }
+    set ordered [lmap entry [lsort -integer -index 1 $stripe_keyed] {lindex $entry 0}]
+    lappend keyed [list $group $key $ordered]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 1 $keyed] {
+    lappend order {*}[lindex $entry 2]
+  }
+  puts "scan stitch: $clock has [dict size $groups] clock groups"
+
+  # cut chains
+  # Each chain takes the next run of the order.
   set start 0
   foreach index $indices {
-    set band [lrange $by_y $start [expr {$start + $length - 1}]]
+    dict set chains $index [lrange $order $start [expr {$start + $length - 1}]]
     incr start $length
-    set half [expr {[llength $band] / 2}]
-    set east [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]]
-    set west [lsort -integer -decreasing -index 2 [lrange $band $half end]]
-    dict set chains $index [lmap entry [concat $east $west] {lindex $entry 0}]
   }
 
   # end on a reset flop
