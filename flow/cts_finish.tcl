@@ -1,12 +1,31 @@
 # Clock tree repair and legalization
 
 # repair timing
-# Timing is not repaired after the tree in this pass. Run 007 found 1,490
-# failing setup endpoints and 23,324 failing hold endpoints after the
-# tree. Its hold repair was stopped after more than an hour, with 23,600
-# buffers in and -74 ps left, near the resizer's buffer limit.
+# Setup first, on the worst 30% of the failing endpoints. At placement
+# 371 endpoints failed, most of them behind a few high-fanout nets, and a
+# full pass over 1,490 endpoints took over half an hour in run 007. Then
+# hold, with the margin that the flow's command line gives. The platform
+# bars every cell of fractional drive, the HB delay cells too: they are
+# freed here, so that hold repair can use them in place of chains of
+# buffers. Hold repair may add buffers up to 10% of the instances (about
+# 11,000); at that limit it ends with an error, and the stage goes on with
+# what is left, which the reports below show. Run 007's repair took 77
+# minutes for 23,600.
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
+set ::env(TNS_END_PERCENT) 30
+set ::env(SKIP_LAST_GASP) 1
+repair_timing_helper -setup
+if {![info exists ::env(CTS_HOLD_REPAIR)] || $::env(CTS_HOLD_REPAIR)} {
+  foreach cell [get_lib_cells */HB*xp67_ASAP7_75t_*] {
+    unset_dont_use $cell
+  }
+  if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
+    puts "cts repair: hold repair stopped: $message"
+  }
+} else {
+  puts "cts repair: hold repair left out (CTS_HOLD_REPAIR=0)"
+}
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

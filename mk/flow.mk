@@ -31,7 +31,7 @@ PLACE_INPUTS = flow/scan_stitch.tcl flow/check_place.tcl
 CTS_INPUTS = flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/cts_finish.tcl constraints/flow.sdc
 GRT_INPUTS = flow/route.mk
 ROUTE_INPUTS = flow/route.mk
-FINAL_INPUTS = flow/route.mk
+FINAL_INPUTS = flow/route.mk flow/final_report_pre.tcl
 
 synth:
 	@mkdir -p $(FLOW_WORK)
@@ -75,6 +75,10 @@ check-floorplan-faults: place
 early: place
 	signoff run signoff/rma_engine.toml --early $(FLOW_RESULTS)/3_place.odb
 
+# Hold repair after the tree can be left out (CTS_HOLD_REPAIR=0), for a
+# quick pass to routing; setup is repaired in either case.
+CTS_HOLD_REPAIR ?= 1
+
 # The clock tree starts from the placed database of FLOW_VARIANT, or from a
 # copy of another variant's when FLOW_FROM names one. The hold margin is
 # given here because the floorplan's setup repair reads the same variable.
@@ -87,17 +91,18 @@ else
 	$(MAKE) --no-print-directory place
 endif
 	$(STAGE) cts $(FLOW_KEYS) $(FLOW_RESULTS)/4_cts.odb place $(CTS_INPUTS) -- \
-	  $(MAKE) --no-print-directory cts-run
+	  $(MAKE) --no-print-directory cts-run CTS_HOLD_REPAIR=$(CTS_HOLD_REPAIR)
 
 cts-run:
 	rm -f $(FLOW_RESULTS)/4_*
-	$(ORFS) do-cts HOLD_SLACK_MARGIN=15
+	$(ORFS) do-cts HOLD_SLACK_MARGIN=15 CTS_HOLD_REPAIR=$(CTS_HOLD_REPAIR)
 
 # Repeat the repair after the tree from the saved balanced tree
 cts-restart:
 	test -f $(FLOW_RESULTS)/4_1_balanced.odb
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts_restart.tcl) RUN_LOG_NAME_STEM=4_1_cts_restart
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts_restart.tcl) RUN_LOG_NAME_STEM=4_1_cts_restart \
+	  HOLD_SLACK_MARGIN=15 CTS_HOLD_REPAIR=$(CTS_HOLD_REPAIR)
 	$(ORFS) do-4_cts
 	test -f $(FLOW_RESULTS)/4_cts.odb -a -f $(FLOW_RESULTS)/4_cts.sdc
 
