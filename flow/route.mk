@@ -7,3 +7,6 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # Skip the repair after global routing in this pass. Its hold repair meets
 # the same 23,324 endpoints as the one after the tree (run 007).
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The final report's drop analysis needs a resistance on M8 and M9.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl

@@ -124,7 +124,7 @@ open.
 | `make latency` | completion header at the pins to its first beat in the reassembly buffer |
 | `make handoff`, `make handoff-check` | GDS, LEF, timing model and SPEF for each corner, netlists and SDC for each mode, and their read-back |
 | `make model` | the protocol models |
-| `make picture` | a picture of a stage's database (`![Cells of run 007 after the clock tree](runs/007-clock-tree.png)_STAGE`) |
+| `make picture`, `make picture-gds` | a picture of a stage's database by cell class (`FLOW_VARIANT=v5 PICTURE_STAGE=3_place`), or of the final GDS in the kit's layer colours |
 
 Each own check has a `-fault` or `-faults` target that shows it failing on a
 bad input.
