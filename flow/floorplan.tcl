@@ -112,12 +112,17 @@ set macro_y [expr {$middle_y - $macro_height / 2}]
 # place ring, scatter and tag context
 # The ring faces the west end, where its logic and the registers sit. The
 # scatter memory (south) and the tag context (north) stand behind it and
-# face the splitter and tag logic in the west half.
+# face the splitter and tag logic in the west half. The narrow tag context
+# lies flush with the scatter's pin edge, so that the pins of both line up
+# and the context lies under an M9 strap of each net (a net's straps are
+# 10.8 um apart, and the context is 8.36 um wide: at its first place,
+# flush west, it missed the VDD straps).
 set ring_x [expr {$core_left + 48.0}]
 place_at $ring $ring_x $macro_y R0
 set column_x [expr {[right_of $ring] + $channel}]
 place_at $scatter $column_x $macro_y MY
-place_at $context $column_x [expr {$macro_y + $macro_height - [height_of $context]}] MY
+place_at $context [expr {[right_of $scatter] - [width_of $context]}] \
+  [expr {$macro_y + $macro_height - [height_of $context]}] MY
 
 # place reassembly banks
 # Two pairs in the east half: bank 0 at about 5/8 of the strip and bank 1

@@ -24,22 +24,11 @@ set halos [list $halo $halo $halo $halo]
 # upright macros
 # Every macro stands upright, so its M4 supply stripes run east-west and
 # the M9 straps cross them. A 16.72 um macro always lies under at least
-# one M9 strap of each net (a net's pitch is 10.8 um), and joins them by
-# via stacks. Flat macros are not used: their pins cannot be reached
-# (run 007).
-define_pdn_grid -name upright_macros -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram_256x64} -orient {R0 R180 MX MY} -halo $halos
+# one M9 strap of each net (a net's pitch is 10.8 um), and the floorplan
+# puts the 8.36 um register file under one of each; the placement stage's
+# supply check stops on a macro that is not reached. M7 stays free for
+# signals, as the requirements ask. Flat macros are not used: their pins
+# cannot be reached (run 007).
+define_pdn_grid -name upright_macros -voltage_domains CORE -macro -default \
+  -orient {R0 R180 MX MY} -halo $halos
 add_pdn_connect -grid upright_macros -layers {M4 M9}
-
-# register file
-# The 8.36 um register file may miss one net's M9 straps, so it gets its
-# own M7 stripes across its M4 stripes, and M8 straps across those, which
-# the M9 straps cross. Each net has an M7 stripe every 4 um and an M8 strap
-# every 8 um.
-define_pdn_grid -name register_file -voltage_domains CORE -macro \
-  -cells {fakeregfile_64x64} -orient {R0 R180 MX MY} -halo $halos
-add_pdn_stripe -grid register_file -layer M7 -width 0.416 -spacing 1.584 -pitch 4.0 -offset 1.0
-add_pdn_stripe -grid register_file -layer M8 -width 1.0 -spacing 3.0 -pitch 8.0 -offset 2.0
-add_pdn_connect -grid register_file -layers {M4 M7}
-add_pdn_connect -grid register_file -layers {M7 M8}
-add_pdn_connect -grid register_file -layers {M8 M9} -cut_pitch {0.114 0.114}
