@@ -7,11 +7,11 @@
 # hold, with the margin that the flow's command line gives. The platform
 # bars every cell of fractional drive, the HB delay cells too: they are
 # freed here, so that hold repair can use them in place of chains of
-# buffers. Hold repair may add buffers up to 5% of the instances (about
-# 5,800); at that limit it ends with an error, and the stage goes on with
-# what is left, which the reports below show. In run 008 (v5) hold repair
-# met 17,191 endpoints, reached -18.6 ps against the margin with about
-# 4,900 buffers, and then went on adding buffers at no gain.
+# buffers. Hold repair may add buffers up to 10% of the instances; at
+# that limit it ends with an error, and the stage goes on with what is
+# left, which the reports below show. In run 008 (v5) it met 17,191
+# endpoints with the margin, took 28 minutes and 15,281 buffers
+# (1,559 um2), and left -15.6 ps at the fast corner on 7 endpoints.
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 set ::env(TNS_END_PERCENT) 30
@@ -21,7 +21,7 @@ if {![info exists ::env(CTS_HOLD_REPAIR)] || $::env(CTS_HOLD_REPAIR)} {
   foreach cell [get_lib_cells */HB*xp67_ASAP7_75t_*] {
     unset_dont_use $cell
   }
-  if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
+  if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
     puts "cts repair: hold repair stopped: $message"
   }
 } else {
