@@ -18,3 +18,15 @@ picture-gds:
 	@mkdir -p $(PICTURE_DIR)
 	klayout -zz -r scripts/layout_picture.py -rd layout=$(FLOW_RESULTS)/6_final.gds \
 	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$(PICTURE_DIR)/$(FLOW_VARIANT)_gds.png
+
+# Draw the global router's overflow over the core and macros of a stage
+CONGESTION_REPORT ?= $(FLOW_REPORTS)/congestion.rpt
+.PHONY: picture-congestion
+picture-congestion:
+	@mkdir -p $(PICTURE_DIR)
+	PICTURE_DB=$(FLOW_RESULTS)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(PICTURE_NAME).txt \
+	  openroad -exit -no_init -log $(PICTURE_NAME).log scripts/layout_boxes.tcl > /dev/null
+	python3 scripts/congestion_boxes.py $(CONGESTION_REPORT) $(PICTURE_NAME).txt \
+	  > $(PICTURE_DIR)/$(FLOW_VARIANT)_congestion.txt
+	klayout -zz -r scripts/layout_picture.py -rd layout=$(PICTURE_DIR)/$(FLOW_VARIANT)_congestion.txt \
+	  -rd out=$(PICTURE_DIR)/$(FLOW_VARIANT)_congestion.png

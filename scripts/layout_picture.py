@@ -20,6 +20,7 @@ colours = {
     "hold": 0xE08020,
     "clock": 0xD02020,
     "macro": 0x208040,
+    "overflow": 0xC000C0,
 }
 
 view = pya.LayoutView()
