@@ -352,27 +352,44 @@ Along the strip
      - 16.7
      - scatter macro (south) and tag context macro (north), upright, pins east,
        back to back with the ring macro across a channel of two halos
-   * - control logic, 86 to 211
-     - 125
+   * - control logic, 86 to 199
+     - 113
      - splitter, tag and notifier logic in front of the scatter and context pins
-   * - bank 0 pair, 211 to 249
+   * - bank 0 low half, 199 to 216
+     - 16.7
+     - pins east
+   * - bank 0 column, 216 to 261
+     - 45
+     - bank 0's read and write logic, between the pins of its two halves
+   * - bank 0 high half and bank 1 low half, 261 to 299
      - 38
-     - bank 0 low half (pins west) and high half (pins east), back to back
-   * - reassembly logic, 249 to 319
-     - 70
-     - between the pairs, in front of bank 0's high and bank 1's low half
-   * - bank 1 pair, 319 to 357
-     - 38
-     - bank 1 low half (pins west) and high half (pins east), back to back
-   * - east end, 357 to 422
-     - 65
-     - reassembly logic in front of bank 1's high half
+     - back to back: bank 0's high half with its pins west, bank 1's low half
+       with its pins east
+   * - bank 1 column, 299 to 344
+     - 45
+     - bank 1's read and write logic, between the pins of its two halves
+   * - bank 1 high half, 344 to 360
+     - 16.7
+     - pins west
+   * - east end, 360 to 422
+     - 62
+     - fabric port and host transmit logic
 
 Every macro stands upright (16.72 um wide; 84, 42 and 28 um tall), centred in
 height on M4 tracks, with 9.7 um of rows above and 11.9 um below the 84 um
 macros. Its pins lie on M4 along one long edge and face the logic. Each
 back-to-back pair is two halos apart, so the channel between them holds no
-row, and a soft blockage covers it.
+row, and a soft blockage covers it. The narrow tag context lies flush with the
+scatter macro's pin edge, under an M9 strap of each net.
+
+Horizontal wires cross an upright macro only on M6, or on M2, M4 and M6 in the
+rows above and below it. Run 008 first placed the banks in back-to-back pairs
+(bank 0 at 211 to 249 um, bank 1 at 319 to 357 um). The low half of bank 0
+then faced west while all its logic lay east of the pair, setup at placement
+was -150 ps, and global routing overflowed over that pair. With each bank's
+halves facing one column of logic, setup at placement is -35 ps (run 008,
+variant ``v8``), and the global router derates M6 by 15% instead of the
+platform's 25%, since M6 has no pins over the macros.
 
 The plan laid the macros flat, with bank 0 in R90 (pins south) and bank 1 in
 R270 (pins north) as a 2x2 block. Run 007 showed that the router reaches no M4

@@ -125,15 +125,19 @@ place_at $context [expr {[right_of $scatter] - [width_of $context]}] \
   [expr {$macro_y + $macro_height - [height_of $context]}] MY
 
 # place reassembly banks
-# Two pairs in the east half: bank 0 at about 5/8 of the strip and bank 1
-# at about 5/6. The logic between the pairs faces bank 0's high half and
-# bank 1's low half; the outer halves face the logic on the far sides.
-set bank0_x [expr {$core_left + 211.0}]
-place_at $bank0_lo $bank0_x $macro_y R0
-place_at $bank0_hi [expr {[right_of $bank0_lo] + $channel}] $macro_y MY
-set bank1_x [expr {$core_left + 319.0}]
-place_at $bank1_lo $bank1_x $macro_y R0
-place_at $bank1_hi [expr {[right_of $bank1_lo] + $channel}] $macro_y MY
+# Each bank's two halves face each other across a logic column of about
+# 41 um, which holds that bank's read and write logic: bank 0 at about
+# half the strip, bank 1 east of it. The high half of bank 0 and the low
+# half of bank 1 stand back to back between the columns. In run 008 the
+# banks stood in back-to-back pairs, with the low half of bank 0 facing
+# west while all its logic lay east of the pair, and global routing
+# overflowed across that pair.
+set bank_column 45.0
+set bank0_x [expr {$core_left + 199.0}]
+place_at $bank0_lo $bank0_x $macro_y MY
+place_at $bank0_hi [expr {[right_of $bank0_lo] + $bank_column}] $macro_y R0
+place_at $bank1_lo [expr {[right_of $bank0_hi] + $channel}] $macro_y MY
+place_at $bank1_hi [expr {[right_of $bank1_lo] + $bank_column}] $macro_y R0
 
 # add halos
 set macros [list $ring $scatter $context $bank0_lo $bank0_hi $bank1_lo $bank1_hi]
@@ -193,8 +197,7 @@ proc block_channel {from to} {
 }
 block_channel $ring $scatter
 block_channel $ring $context
-block_channel $bank0_lo $bank0_hi
-block_channel $bank1_lo $bank1_hi
+block_channel $bank0_hi $bank1_lo
 puts "floorplan: [llength [$block getBlockages]] soft blockages"
 
 # order pins

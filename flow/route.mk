@@ -10,3 +10,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # The final report's drop analysis needs a resistance on M8 and M9.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
+
+# Horizontal capacity over the upright macros (flow/grt_pre.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl

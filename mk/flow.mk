@@ -29,7 +29,7 @@ SYNTH_INPUTS = $(sort $(wildcard rtl/*.v)) constraints/flow.sdc flow/config.mk f
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/check_place.tcl
 CTS_INPUTS = flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/cts_finish.tcl constraints/flow.sdc
-GRT_INPUTS = flow/route.mk
+GRT_INPUTS = flow/route.mk flow/grt_pre.tcl
 ROUTE_INPUTS = flow/route.mk
 FINAL_INPUTS = flow/route.mk flow/final_report_pre.tcl
 

@@ -131,10 +131,10 @@ set expected [dict create \
   u_ring/u_mem/u_macro {upright west} \
   u_split/u_mem/u_macro {upright east} \
   u_tag/u_ctx/u_macro {upright east} \
-  u_reasm/u_bank0_lo/u_macro {upright west} \
-  u_reasm/u_bank0_hi/u_macro {upright east} \
-  u_reasm/u_bank1_lo/u_macro {upright west} \
-  u_reasm/u_bank1_hi/u_macro {upright east}]
+  u_reasm/u_bank0_lo/u_macro {upright east} \
+  u_reasm/u_bank0_hi/u_macro {upright west} \
+  u_reasm/u_bank1_lo/u_macro {upright east} \
+  u_reasm/u_bank1_hi/u_macro {upright west}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -20,7 +20,7 @@ grep "^MISS" "$work/clean.log" > "$work/clean.misses" || true
 echo "fault test: clean database has $(wc -l < "$work/clean.misses") misses"
 
 for entry in "rotate_bank1:u_bank1_lo/u_macro is R90" \
-             "mirror_bank1:u_bank1_lo/u_macro has its pins east" \
+             "mirror_bank1:u_bank1_lo/u_macro has its pins west" \
              "west_pin:hrx_data\[7\] on M4 is not on the south edge" \
              "broken_chain:does not reach scan_out"; do
   fault=${entry%%:*}

@@ -9,7 +9,7 @@ switch $::env(FAULT) {
     set inst [$block findInst u_reasm/u_bank1_lo/u_macro]
     lassign [$inst getLocation] x y
     $inst setPlacementStatus PLACED
-    $inst setOrient MY
+    $inst setOrient R0
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
   }
