@@ -114,7 +114,8 @@ First review
        reset simulation (``make four-state``) passes on the synthesized
        netlist; on the placed netlist of run 006 it found ``scan_out[13]``
        unknown after reset, and chains now end on reset flops (run 007). It
-       has not been run on a final netlist.
+       passes on the placed netlist of run 008 (``v5``), whose chains follow
+       the clock groups; it has not been run on a final netlist.
    * - DR-13
      - After ``core_rst_n`` fell, ``frx_ready`` and the AXI4-Lite ready outputs
        stayed high for two or three half cycles and accepted transfers that were
@@ -152,8 +153,10 @@ First review
      - own skew and insertion script after clock tree synthesis
        (``make check-physical``). In run 007 the taps agree, but the leaf
        groups behind clock gates spread over 100 ps, and a balancing step now
-       delays every group to the latest one (runs 006 and 007). Insertion and
-       skew still miss their limits.
+       delays every group to the latest one (runs 006 and 007). In run 008 the
+       group means lie within 25 ps, but insertion (658 ps in the flow's
+       estimate, 828 ps in the own check) and skew inside groups still miss
+       their limits.
    * - DR-18
      - Single feed points at 50 um bumps gave about 2.7% drop at 1.6 W/mm2,
        and this block runs at more than that.

@@ -984,6 +984,8 @@ and the review table names the run that covers each one.
 
 Each own check has a fault target that shows it failing on a bad input. The
 protocol models, the bench, mutants and coverage have been run as the README
-gives. The full sign-off has not been run, because the flow stops in the pin
-access of global routing (run 007), and the own physical checks have run on
-the clock-tree database of run 007 only.
+gives. The full sign-off has not been run: the flow stopped in the pin access
+of global routing in run 007, and in run 008, with upright macros, pin access
+passed but global routing did not remove its overflow over the first bank
+arrangement. The own physical checks have run on the clock-tree databases of
+runs 007 and 008 only.

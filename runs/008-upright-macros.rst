@@ -1,0 +1,264 @@
+Run 008: upright macros, scan by clock group, hold repair
+=========================================================
+
+This run stood every macro upright (DR-20), stitched the scan chains by clock
+group, and repaired setup and hold after the tree again. Variants, all from the
+synthesis of run 007 (``v2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Commit of the scripts
+     - What it is
+   * - ``v5``
+     - c2c74b9 floorplan and scan, cts_finish.tcl as in 445137b (setup on 30%
+       of the endpoints, hold with the HB cells and a 10% cap)
+     - upright macros, tag context flush west in its column with its own M7
+       and M8 stripes; placement, tree, setup and hold repair
+   * - ``v6``
+     - as ``v5``, run with ``CTS_HOLD_REPAIR=0``
+     - the same tree and setup repair, hold not repaired; taken to routing
+   * - ``v7``
+     - 4c07098 floorplan
+     - the tag context flush east under both nets' M9 straps, no M7 stripes;
+       placement and tree only
+
+The stage keys of ``v5`` and ``v6`` were taken before cts_finish.tcl changed to
+30% of the setup endpoints, so those two variants ran the 30% version while
+their keys name the 5% one; ``make cts`` would run them again.
+
+.. image:: 008-clock-tree.png
+   :alt: cells of run 008 (v6) after the clock tree, by class
+
+In the picture, drawn by ``make picture FLOW_VARIANT=v6 PICTURE_STAGE=4_cts``,
+clock gates, clock buffers and the balance chains are red, flip-flops dark
+blue, other logic light blue and the macros green. From west: the ring macro
+(pins west), the scatter and tag context macros (pins east), the splitter and
+tag logic, the bank 0 pair and the bank 1 pair with the reassembly logic between
+and east of them.
+
+Floorplan and pin access
+------------------------
+
+Every macro stands upright on M4 tracks, centred in height: 11.9 um of rows
+below the 84 um macros and 9.7 um above them. Pin access in the flow's global
+route step of ``v6`` reached every macro pin, by planar M4 access, where run
+007 stopped on ``rd_out[0]``::
+
+   #macroGenAp            = 1148
+   #macroValidPlanarAp    = 1148
+   #macroValidViaAp       = 0
+   #macroNoAp             = 0
+   [INFO DRT-0166] Complete pin access.
+   Took 820 seconds: pin_access
+
+A grid that joined the macros only through M7 stripes left the four banks
+unconnected (M7 and M9 both run north-south), which the placement stage's
+supply check stopped on (PSM-0069); the macros now join M9 from M4 directly.
+The floorplan check of ``v5`` then found the tag context's own M7 stripes,
+which the requirements do not allow (power on M8 and M9 only)::
+
+   MISS supply wires on M7, outside the rails and M8/M9
+
+``v7`` moves the context flush east in its column, under one M9 strap of each
+net, with no M7 stripes. Its floorplan check passes, the chain length being
+open as before, and its fault test catches a flat and a mirrored bank, a pin on
+the wrong edge and a broken chain::
+
+   ok   supply wires on M1, M2, M9
+   check floorplan: PASS
+   fault test: mirror_bank1 caught
+   fault test: PASS
+
+Placement
+---------
+
+Placement of ``v5`` took 32 minutes on 8 threads, and of ``v7`` 27 minutes::
+
+   v5  check place: core_clk  slow setup WNS   -150.1 ps  TNS   -22124.1 ps     371 failing endpoints
+   v5  check place: core_clk  fast hold  WNS    -14.0 ps
+   v7  check place: core_clk  slow setup WNS   -164.0 ps  TNS   -10235.8 ps     422 failing endpoints
+
+Setup is about 120 ps worse than in run 007 (-32.2 ps). The worst path runs
+from ``u_reasm/get_head[0]`` through two high-fanout buffers (31 and 51 loads)
+to ``u_reasm/u_get_release/second_start[6]``: the reassembly logic now lies on
+both sides of the bank pairs. Median positions of the cells on each macro's
+pins (``v6``, x in um) show why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro, pins
+     - ``rd_out`` loads
+     - ``wd_in`` drivers
+   * - bank 0 low, pins west at 212
+     - 256
+     - 303
+   * - bank 0 high, pins east at 250
+     - 254
+     - 361
+   * - bank 1 low, pins west at 320
+     - 316
+     - 318
+   * - bank 1 high, pins east at 358
+     - 360
+     - 362
+
+All the logic of bank 0's low half lies east of the pair, so its 256 data
+signals cross both macros of the pair.
+
+Scan by clock group
+-------------------
+
+On the balanced tree of run 007 (``v4``), 30,000 endpoints failed hold at the
+fast corner before repair, and almost all of them between registers of
+different clock groups::
+
+   class SI 20334 worst -166.9
+   class D 9699 worst -162.2
+   class macro 992 worst -161.7
+   hold fails: D same group 54, D other group 9086, SI same 816, SI other 19488
+
+The chains now visit one clock group after the other (437 ``core_clk`` and 5
+``half_clk`` groups), and the scan shift and four-state simulations pass on the
+placed netlist of ``v5``::
+
+   SCAN PASS lengths 1427 1431 1431 1431 1431 1431 1431 1432 1431 1431 1432 1432 1431 1420 951 952 (21925 flops)
+   FOUR STATE PASS 35 control outputs known for 400 cycles after reset
+
+Clock tree
+----------
+
+The balance step inserted 2,006 and 342 buffers and left the 443 group means
+within 25.1 ps (``v5``; ``v7``: 2,280 and 269, 21.0 ps). Arrivals at the
+registers in ps, as the tree step reports them (clock wires estimated on M5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, min to max (spread)
+     - Fast, min to max (spread)
+     - Limit
+   * - ``core_clk`` (``v5``)
+     - 571.8 to 658.2 (86.4)
+     - 307.4 to 364.9 (57.5)
+     - 350 insertion, 80 skew
+   * - ``half_clk`` (``v5``)
+     - 597.6 to 634.8 (37.2)
+     - 322.2 to 354.4 (32.1)
+     - 350 insertion, 80 skew
+   * - ``core_clk`` (``v7``)
+     - 570.4 to 705.5 (135.2)
+     - 313.3 to 395.4 (82.1)
+     - 350 insertion, 80 skew
+
+The latest arrival is 118 ps earlier than in run 007 (776.5 ps), and still
+nearly twice the limit.
+
+Repair after the tree
+---------------------
+
+Setup repair on the worst 30% of the failing endpoints took 23 minutes and
+brought ``core_clk`` from -180.8 to -38.5 ps; after legalization the step
+reports -29.6 ps on 64 endpoints (``v5``). The hold repair of ``v5``, with the
+HB delay cells freed and the 15 ps margin, met 17,191 endpoints and took 28
+minutes::
+
+   [INFO RSZ-0046] Found 17191 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   cts repair: 15281 hold buffers, 1559.3 um2, 17263 cells added by repair
+
+Timing after the tree step, in ps (estimated parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``v5`` (hold repaired)
+     - ``v6`` (hold not repaired)
+   * - slow ``core_clk`` setup
+     - -29.6, 64 endpoints
+     - -29.3, 34 endpoints
+   * - slow ``half_clk`` setup
+     - -3.3, 3 endpoints
+     - 4.2
+   * - fast ``core_clk`` hold
+     - -3.9, 5 endpoints
+     - -66.2, 2,016 endpoints
+   * - fast ``half_clk`` hold
+     - -15.1, 2 endpoints
+     - -63.7, 1,808 endpoints
+   * - fast ``scan_clk`` hold
+     - -15.6, 7 endpoints
+     - -66.2, 2,258 endpoints
+   * - slow ``core_clk`` hold
+     - -9.8, 1 endpoint
+     - -96.4, 1,060 endpoints
+
+The worst setup path of ``v5`` runs from ``u_hrx/port_hdr[2]`` to
+``u_reasm/decode_active`` (-29.6 ps), the completion header's way into the
+reassembly decode. The worst hold paths left at the fast corner are
+``scan_in[7]`` to ``u_htx/message_data[60]`` (-3.9 ps), ``u_tag/grant_tag`` to
+the tag context macro (-3.0 ps), and ``u_fport/put_entry[2].address[27]`` to
+``u_fport/out_address[27]`` in ``half_clk`` (-15.2 ps).
+
+Global routing
+--------------
+
+``v6`` went on to the flow's global routing step (``make final
+FLOW_VARIANT=v6``). Pin access passed (above), but the router could not remove
+its overflow. The total overflow of the congestion reports, every five extra
+iterations::
+
+   iteration  5: 3,121 edges, overflow 3,713
+   iteration 10: 1,716 edges, overflow 1,757
+   iteration 15:   750 edges, overflow   763
+   iteration 20: 2,410 edges, overflow 2,862
+
+It rose again after iteration 15, so the step was stopped at iteration 21 of
+30; it would have ended in an error. Every overflowing edge is horizontal and
+lies between x = 200 and 260 um, over and beside the bank 0 pair, none at bank
+1 (``make picture-congestion FLOW_VARIANT=v6 PICTURE_STAGE=4_cts
+CONGESTION_REPORT=.../congestion-20.rpt``)::
+
+   congestion boxes: horizontal x 200-220 um: 607
+   congestion boxes: horizontal x 220-240 um: 1357
+   congestion boxes: horizontal x 240-260 um: 898
+
+.. image:: 008-congestion.png
+   :alt: overflow of global routing in run 008 (v6), iteration 20, over the macros
+
+Upright, a macro blocks M1 to M4 over its 84 um height, so horizontal wires can
+cross it only on M6 (M5 and M7 run north-south), or on M2, M4 and M6 in the
+rows above and below it. Across the bank 0 pair run all the wires between the
+west half and the east end, and the 256 data signals of bank 0's low half,
+whose logic lies east of the pair (placement, above). Bank 1's pair, with less
+beyond it, has no overflow.
+
+Banks facing a column of logic
+------------------------------
+
+From this, ``v8`` (commit 4d60987) faces the two halves of each bank across a
+45 um column of that bank's logic: bank 0 low half at 199 um with its pins
+east, bank 0 high half at 262 um with its pins west, bank 1 low half back to
+back with it at 283 um (pins east), and bank 1 high half at 345 um (pins west).
+The global router derates M6 by 15% instead of 25% (flow/grt_pre.tcl), since M6
+is the only horizontal layer over an upright macro and has no pins there.
+
+.. image:: 008-placement-v8.png
+   :alt: cells of run 008 (v8) after placement, by class
+
+Placement took 36 minutes, and setup at placement is about 115 ps better than
+with the pairs::
+
+   v8  check place: core_clk  slow setup WNS    -35.0 ps  TNS    -2519.5 ps     170 failing endpoints
+   v8  check place: half_clk  slow setup WNS     48.5 ps  TNS        0.0 ps       0 failing endpoints
+   v8  check place: core_clk  fast hold  WNS    -14.1 ps
+
+The floorplan check of ``v8`` passes (chain length open as before), with every
+macro's pin side as the floorplan means it. A soft blockage between the ring
+and the tag context, which stood back to back in ``v5``, is left over from
+then: it now covers a pocket of rows 12.7 um wide, which the placer leaves
+empty (white in the picture, left of the context).

@@ -8,12 +8,13 @@ retires each descriptor in order, writes a completion entry and raises MSI-X. Th
 block is a flat strip with seven SRAM macros between the host-side controller
 (south) and the fabric-side controller (north).
 
-![Cells of run 007 after the clock tree](runs/007-clock-tree.png)
+![Cells of run 008 after the clock tree](runs/008-clock-tree.png)
 
 The block is **not signed off**. It has been carried through placement, a
-balanced clock tree and global routing. The flow's global routing stops in pin
-access on the pins of the macros, which lie flat, so no detailed routing, GDS
-or full sign-off run has been made yet (run 007).
+balanced clock tree with setup and hold repair, and the flow's global routing,
+whose pin access now reaches every macro pin (run 008). Global routing did not
+remove its overflow over the first bank arrangement, so no detailed routing,
+GDS or full sign-off run has been made yet.
 
 The RTL is frozen at commit 2729918, with a die of 424.44 x 107.73 um and a core
 of 422.28 x 105.57 um (see the floorplan section of the specification). A later
@@ -28,49 +29,52 @@ RTL change needs a reason from a report, a review or a failing test.
 | completion header at the pins to its first beat in the buffer | at most 5 core cycles | 5 cycles | `make latency`, 2729918 |
 | mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30) and 100% (20 of 20) | `signoff --only mutants`, eaf5b4b |
 | RTL coverage, in CI | 90% of lines and branches | 99.6% and 99.1% | `signoff --only coverage`, 26b486c |
-| size | about 50,000 cells (estimate) | 106,550 instances synthesized, 115,758 cells after the tree | runs 003, 007 |
-| utilization at the floorplan and aspect | 54%, 4:1 | 52.9%, 4.00 | `make check-physical`, run 007 |
-| SLVT share of cells | at most 25% | 12.8% after the tree | `make check-physical`, run 007 |
-| scan chains of at most 1,000 flops, 16 chains | 1,000 | 1,431 (open) | run 007, 21d8870 |
-| insertion delay, slow corner | at most 350 ps | 776.5 ps (flow estimate), 954.1 ps (own check, estimated wires) (open) | run 007, 4de66ae |
-| skew within a domain, slow corner | at most 80 ps | `core_clk` 115.8 ps, `half_clk` 75.9 ps (flow estimate); 191.3 and 85.2 ps (own check) (open) | run 007, 4de66ae |
-| skew between the domains at crossing registers | at most 80 ps | -101.7 to 110.5 ps (own check) (open) | run 007, 4de66ae |
-| setup after the tree, slow corner | 0 ps at sign-off | -23.2 ps after a full repair (`v2`), -174.0 ps unrepaired (`v4`) | run 007 |
-| hold after the tree | 0 ps at sign-off | -117.4 ps before repair; repair stopped at -74.4 ps with 23,619 buffers | run 007 |
-| hold buffers and delay cells | under 10% of cell area | 0% in `v4` (hold not repaired) | run 007 |
-| global routing overflow | none | 0, 30.7% of the resources used (without the pin access step) | run 007 |
+| size | about 50,000 cells (estimate) | 106,550 instances synthesized, 130,890 cells after the tree and hold repair | runs 003, 008 (`v5`) |
+| utilization at the floorplan and aspect | 54%, 4:1 | 52.9%, 4.00 | `make check-physical`, run 008 (`v5`) |
+| SLVT share of cells | at most 25% | 11.8% after the tree and hold repair | `make check-physical`, run 008 (`v5`) |
+| scan chains of at most 1,000 flops, 16 chains | 1,000 | 1,432 (open) | run 008, c2c74b9 |
+| insertion delay, slow corner | at most 350 ps | 658.2 ps (flow estimate, clock wires on M5), 827.6 ps (own check, the platform's clock wire figure) (open) | run 008 (`v5`), 445137b |
+| skew within a domain, slow corner | at most 80 ps | `core_clk` 86.4 ps, `half_clk` 37.2 ps (flow estimate); 158.2 and 92.2 ps (own check) (open) | run 008 (`v5`), 445137b |
+| skew between the domains at crossing registers | at most 80 ps | -67.6 to 89.4 ps (own check) (open) | run 008 (`v5`), 445137b |
+| setup after the tree, slow corner | 0 ps at sign-off | -29.6 ps on 64 endpoints after repair | run 008 (`v5`), 445137b |
+| hold after the tree | 0 ps at sign-off | flow: -15.6 ps on 7 endpoints after repair; own check: -88.7 ps on 1,625 endpoints (FF, func) | run 008 (`v5`), 445137b |
+| hold buffers and delay cells | under 10% of cell area | 9.41% (1,756.5 of 18,674.5 um2) | `make check-physical`, run 008 (`v5`) |
+| global routing overflow | none | first bank arrangement: 763 at best, not removed (`v6`, open) | run 008 |
 | setup and hold at sign-off in both modes, slew, DRC, LVS, IR, power | `signoff` | not run: no routed database | |
 
 ## Status
 
 Closed: the full-size RTL (64 tags, seven macros) passes its five bench runs
-under `signoff`, with coverage and mutants above their bars, and coverage now
-runs in CI. The protocol models pass with their seeded faults caught. A shift
-simulation passes a pattern through all 16 chains of the placed netlist, and
-every chain now ends on a flop with a reset. The own clock tree balances the
-443 clock-gate and tap groups of both clocks to a common latency (runs 006 and
-007). Global routing alone finds no overflow. The own physical checks, the
-hand-off views and `make signoff` are written, each check with a fault target
-that has been seen to fail.
+under `signoff`, with coverage and mutants above their bars, and coverage runs
+in CI. The protocol models pass with their seeded faults caught. Every macro
+stands upright with its pins facing its logic, and the router reaches all of
+them (DR-20). Scan chains visit one clock group after the other, which took the
+failing hold endpoints before repair from about 30,000 to about 6,000 at the
+fast corner; a shift simulation passes through all 16 chains of the placed
+netlist, and the four-state reset simulation passes. Hold repair after the tree
+now finishes (28 minutes, 15,281 buffers; the own check counts hold buffers
+and delay cells at 9.4% of the cell area). The own
+physical checks, the hand-off views and `make signoff` are written, each check
+with a fault target that has been seen to fail.
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
 - The cell count is about twice the estimate, and with 21,925 scan flops the 16
   chains cannot stay within 1,000 flops each.
-- Insertion delay is twice the limit, because the trunk takes about 300 ps and
-  every group waits for the latest one. Skew within `core_clk` and between the
-  domains is over 80 ps.
-- Hold repair after the tree meets 23,324 failing endpoints and did not finish
-  within 77 minutes, so this pass leaves hold unrepaired.
-- Pin access fails on the macros' M4 pins, which stops the flow's global
-  routing. Run 007 shows it on every macro turned flat, in either mirror image,
-  most likely because each pin then needs a via inside the macro's M4
-  blockage, and not on a macro stood upright. The floorplan has to stand the
-  macros upright (DR-20).
+- Insertion delay is about twice the limit, and skew within `core_clk` and
+  between the domains is over 80 ps (own check after the tree, run 008).
+- Global routing overflowed horizontally over the first bank pair (run 008,
+  `v6`). The banks now face their halves across a column of logic each, which
+  took setup at placement from -150 to -35 ps (`v8`); whether that routes is
+  open.
+- Setup after the tree is -29.6 ps (slow corner), and the own check finds hold
+  misses at the fast corner after repair that the flow's estimate does not
+  show (its clock wires are estimated on M5, the check's with the platform's
+  figure).
 - Detailed routing, GDS, the hand-off views of a routed block, the full
   `signoff` run in modes `func` and `shift` at SS, TT and FF, and the scan and
   four-state simulations of the final netlist have not been run.
-- The own check of hold by class times only 5,044 of 21,925 scan inputs in
+- The own check of hold by class times only 5,817 of 21,925 scan inputs in
   shift mode, because OpenSTA passes no rising edge through a clock gate whose
   SE is held at 1 by case analysis. The notes of `signoff` for ASAP7 say that
   it times those registers; that has not been run here.
