@@ -262,3 +262,91 @@ macro's pin side as the floorplan means it. A soft blockage between the ring
 and the tag context, which stood back to back in ``v5``, is left over from
 then: it now covers a pocket of rows 12.7 um wide, which the placer leaves
 empty (white in the picture, left of the context).
+
+The tree of ``v8``, with setup repaired (``v9``, hold left out so that its
+global routing compares with ``v6``)::
+
+   cts repair: slow core_clk  20032 registers  insertion min  607.6 mean  635.9 max  703.6 ps  spread   96.0 ps
+   cts repair: slow half_clk   1905 registers  insertion min  603.6 mean  639.6 max  658.5 ps  spread   54.8 ps
+   cts repair: fast core_clk  20032 registers  insertion min  330.0 mean  345.2 max  399.3 ps  spread   69.2 ps
+   cts repair: slow core_clk setup WNS    -53.0 ps  TNS      -66.8 ps       6 failing endpoints
+   cts repair: fast core_clk hold  WNS   -109.1 ps  TNS   -69916.3 ps    2265 failing endpoints
+
+Setup repair took 13 minutes. The six setup misses all start at ``scan_in``
+ports: chains now run from west to east by clock group, so chain 7 starts at
+``u_fport/side_data[83]`` in the east end, about 300 um from its port, and the
+flow's constraints time ``scan_in`` against ``core_clk`` as well as against
+``scan_clk``. Every ``scan_clk`` path of the flow has at least 2,352.9 ps of
+setup slack at the slow corner, and sign-off's mode ``func`` holds ``scan_en``
+at 0, so these misses are most likely a figure of the flow's constraints only;
+sign-off has not been run on them.
+
+Global routing of ``v9`` (``make grt FLOW_VARIANT=v9``) removed its overflow: 132
+at the fifth extra iteration, 25 at the tenth, all of it horizontal between
+x = 260 and 300 um, at the back-to-back pair, and none at the end. The step
+took 31 minutes (pin access 14, routing 15)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              921506        412470           44.76%             0 /  0 /  0
+   M3             1330221        536107           40.30%             0 /  0 /  0
+   M4             1016606        377765           37.16%             0 /  0 /  0
+   M5             1082126        153059           14.14%             0 /  0 /  0
+   M6              953267        304248           31.92%             0 /  0 /  0
+   M7              811131         10937            1.35%             0 /  0 /  0
+   Total          6114857       1794586           29.35%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1259141 um
+   [INFO ANT-0002] Found 0 net violations.
+
+Hold repair of ``v8`` met 17,742 endpoints and added 15,509 buffers
+(1,582.6 um2); the tree step took 60 minutes. After it, in ps (estimated
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``v8``
+   * - slow ``core_clk`` setup
+     - -53.2, 27 endpoints (the ``scan_in`` paths above; the worst register
+       path is ``u_fport/receive_read[0]`` to ``u_fport/side_data[1]``, -24.2)
+   * - slow ``half_clk`` setup
+     - -36.2, 35 endpoints (``u_fport/put_write[2]`` to
+       ``u_fport/out_address[45]``)
+   * - fast ``core_clk`` hold
+     - -22.4, 26 endpoints
+   * - fast ``half_clk`` hold
+     - 9.6
+   * - slow ``core_clk`` hold
+     - -8.9, 2 endpoints
+
+Failures by class
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Figure
+     - First idea of the cause
+   * - setup
+     - ``v8`` after the tree and hold repair: -24.2 ps on register paths
+       (``core_clk``), -36.2 ps in ``half_clk``, -53.2 ps from ``scan_in``
+       (flow constraints only)
+     - ``u_fport`` output registers behind hold buffers; chains that start far
+       from their scan port
+   * - hold
+     - ``v8``: -22.4 ps at the fast corner on 26 endpoints after repair (flow
+       estimate); ``v5`` own check: -88.7 ps on 1,625 endpoints (func, FF)
+     - skew inside the balanced groups; the own check and the flow estimate
+       clock wires differently, so the routed database has to decide
+   * - insertion and skew
+     - 703.6 ps and 96.0 ps (``core_clk``, slow, ``v9`` flow estimate)
+     - the trunk and the balance chains; every group waits for the latest
+   * - global routing
+     - overflow 763 at best with bank pairs (``v6``); none with banks facing
+       their columns (``v9``)
+     - horizontal wires cross an upright macro on M6 only
+   * - slew, capacitance, DRC, LVS, IR, power, crossings, structure,
+       equivalence
+     - not run
+     - the run has no routed database

@@ -72,3 +72,12 @@ is not yet repaired. Area is the standard cells without taps.
      - 0 (global router), 30.7% used
      - not routed
      - 17,068 after the tree
+   * - :doc:`008 <008-upright-macros>`
+     - global routing with pin access: overflow not removed with bank pairs
+       (``v6``), none with each bank facing its column (``v9``)
+     - -29.6 after repair (``v5``); -35.0 at placement (``v8``)
+     - -499 after repair (``v5``)
+     - -15.6 after repair (``v5``, flow estimate)
+     - 763 at best, then rising (``v6``); 0, 29.4% used (``v9``)
+     - not routed
+     - 18,675 after the tree and hold repair (``v5``)

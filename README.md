@@ -12,9 +12,9 @@ block is a flat strip with seven SRAM macros between the host-side controller
 
 The block is **not signed off**. It has been carried through placement, a
 balanced clock tree with setup and hold repair, and the flow's global routing,
-whose pin access now reaches every macro pin (run 008). Global routing did not
-remove its overflow over the first bank arrangement, so no detailed routing,
-GDS or full sign-off run has been made yet.
+whose pin access now reaches every macro pin (run 008). Global routing now
+finds no overflow, but no detailed routing, GDS or full sign-off run has been
+made yet.
 
 The RTL is frozen at commit 2729918, with a die of 424.44 x 107.73 um and a core
 of 422.28 x 105.57 um (see the floorplan section of the specification). A later
@@ -39,7 +39,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | setup after the tree, slow corner | 0 ps at sign-off | -29.6 ps on 64 endpoints after repair | run 008 (`v5`), 445137b |
 | hold after the tree | 0 ps at sign-off | flow: -15.6 ps on 7 endpoints after repair; own check: -88.7 ps on 1,625 endpoints (FF, func) | run 008 (`v5`), 445137b |
 | hold buffers and delay cells | under 10% of cell area | 9.41% (1,756.5 of 18,674.5 um2) | `make check-physical`, run 008 (`v5`) |
-| global routing overflow | none | first bank arrangement: 763 at best, not removed (`v6`, open) | run 008 |
+| global routing overflow | none | 0 with each bank facing its own column of logic (`v9`, 29.4% of the resources used, hold not repaired); 763 at best and not removed with the first bank pairs (`v6`) | run 008, 4d60987 |
 | setup and hold at sign-off in both modes, slew, DRC, LVS, IR, power | `signoff` | not run: no routed database | |
 
 ## Status
@@ -65,8 +65,8 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   between the domains is over 80 ps (own check after the tree, run 008).
 - Global routing overflowed horizontally over the first bank pair (run 008,
   `v6`). The banks now face their halves across a column of logic each, which
-  took setup at placement from -150 to -35 ps (`v8`); whether that routes is
-  open.
+  took setup at placement from -150 to -35 ps (`v8`) and routes globally
+  without overflow before hold repair (`v9`).
 - Setup after the tree is -29.6 ps (slow corner), and the own check finds hold
   misses at the fast corner after repair that the flow's estimate does not
   show (its clock wires are estimated on M5, the check's with the platform's
