@@ -319,6 +319,34 @@ parasitics):
    * - slow ``core_clk`` hold
      - -8.9, 2 endpoints
 
+Own checks after the tree
+-------------------------
+
+``make check-physical`` on the tree databases (``CHECK_DB=.../4_cts.odb``),
+one corner and mode a session, parasitics estimated from placement with the
+platform's figures (clock wires at the platform's 51 ohm/um, where the flow
+estimates them on M5). ``v8``::
+
+   ok   physical_slvt_share: 15481 of 131970 cells are SLVT (*_SL), 11.73% against at most 25%
+   ok   physical_hold_area: 17937 hold buffers and delay cells, 1830.4 of 18748.4 um2 cell area, 9.76% against under 10%
+   ok   physical_utilization: ... 52.94% against 54 +- 1.5%
+   ok   physical_aspect: core 422.28 x 105.57 um, aspect 4.000 against 4:1 +- 2%
+   MISS physical_insertion SS func: core_clk latest arrival (max rise) 862.6 ps at u_tag/u_ctx/u_macro/rclk, against at most 350 ps
+   MISS physical_skew SS func: core_clk skew 149.6 ps between u_reasm/u_bank0_hi/read_data[3]$_DFF_P_/CLK (713.0) and u_tag/u_ctx/u_macro/rclk (862.6), against at most 80 ps
+   MISS physical_skew SS func: half_clk skew 121.6 ps ...
+   ok   physical_crossing_skew SS func: 3023 launch and capture pairs, capture less launch -77.0 to 70.6 ps ...
+   MISS physical_hold_cross FF func: worst hold slack -46.4 ps from u_csr/write_data[6]$_DFFE_PP_/QN to u_csr/access_data[6]$_DFFE_PP_/D, 396 failing endpoints
+   MISS physical_hold_sram FF func: worst hold slack -63.3 ps from u_tag/grant_tag[2]$_DFF_P_/QN to u_tag/u_ctx/u_macro/waddr_in[2], 172 failing endpoints
+   MISS physical_hold_other FF func: worst hold slack -76.6 ps from u_reasm/tag_state[36].used.length_bytes[7]$_DFF_P_/QN to u_reasm/decode_len[7]$_DFF_P_/D, 1344 failing endpoints
+   MISS physical_hold_scan FF shift: worst hold slack -46.5 ps ..., 32 failing endpoints, and only 5818 of 21925 SI pins have a hold check
+
+Crossing skew now passes at the slow corner after the tree, so its pending row
+is taken out (the check fails on a pending row that nothing misses under). The
+hold misses that the flow's estimate does not show come with the check's
+clock wire figure; which estimate is nearer is for the routed database and
+its extracted parasitics to show. ``v5`` gave 827.6 ps, 158.2 ps, -67.6 to
+89.4 ps, and -88.7 ps on 1,625 endpoints for the same items.
+
 Failures by class
 -----------------
 
@@ -336,11 +364,12 @@ Failures by class
        from their scan port
    * - hold
      - ``v8``: -22.4 ps at the fast corner on 26 endpoints after repair (flow
-       estimate); ``v5`` own check: -88.7 ps on 1,625 endpoints (func, FF)
+       estimate); own check: -76.6 ps on 1,344 endpoints (func, FF)
      - skew inside the balanced groups; the own check and the flow estimate
        clock wires differently, so the routed database has to decide
    * - insertion and skew
-     - 703.6 ps and 96.0 ps (``core_clk``, slow, ``v9`` flow estimate)
+     - 703.6 ps and 96.0 ps (``core_clk``, slow, ``v9`` flow estimate); own
+       check of ``v8``: 862.6 ps and 149.6 ps
      - the trunk and the balance chains; every group waits for the latest
    * - global routing
      - overflow 763 at best with bank pairs (``v6``); none with banks facing

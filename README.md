@@ -29,16 +29,16 @@ RTL change needs a reason from a report, a review or a failing test.
 | completion header at the pins to its first beat in the buffer | at most 5 core cycles | 5 cycles | `make latency`, 2729918 |
 | mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30) and 100% (20 of 20) | `signoff --only mutants`, eaf5b4b |
 | RTL coverage, in CI | 90% of lines and branches | 99.6% and 99.1% | `signoff --only coverage`, 26b486c |
-| size | about 50,000 cells (estimate) | 106,550 instances synthesized, 130,890 cells after the tree and hold repair | runs 003, 008 (`v5`) |
-| utilization at the floorplan and aspect | 54%, 4:1 | 52.9%, 4.00 | `make check-physical`, run 008 (`v5`) |
-| SLVT share of cells | at most 25% | 11.8% after the tree and hold repair | `make check-physical`, run 008 (`v5`) |
+| size | about 50,000 cells (estimate) | 106,550 instances synthesized, 131,970 cells after the tree and hold repair | runs 003, 008 (`v8`) |
+| utilization at the floorplan and aspect | 54%, 4:1 | 52.9%, 4.00 | `make check-physical`, run 008 (`v8`) |
+| SLVT share of cells | at most 25% | 11.7% after the tree and hold repair | `make check-physical`, run 008 (`v8`) |
 | scan chains of at most 1,000 flops, 16 chains | 1,000 | 1,432 (open) | run 008, c2c74b9 |
-| insertion delay, slow corner | at most 350 ps | 658.2 ps (flow estimate, clock wires on M5), 827.6 ps (own check, the platform's clock wire figure) (open) | run 008 (`v5`), 445137b |
-| skew within a domain, slow corner | at most 80 ps | `core_clk` 86.4 ps, `half_clk` 37.2 ps (flow estimate); 158.2 and 92.2 ps (own check) (open) | run 008 (`v5`), 445137b |
-| skew between the domains at crossing registers | at most 80 ps | -67.6 to 89.4 ps (own check) (open) | run 008 (`v5`), 445137b |
-| setup after the tree, slow corner | 0 ps at sign-off | -29.6 ps on 64 endpoints after repair | run 008 (`v5`), 445137b |
-| hold after the tree | 0 ps at sign-off | flow: -15.6 ps on 7 endpoints after repair; own check: -88.7 ps on 1,625 endpoints (FF, func) | run 008 (`v5`), 445137b |
-| hold buffers and delay cells | under 10% of cell area | 9.41% (1,756.5 of 18,674.5 um2) | `make check-physical`, run 008 (`v5`) |
+| insertion delay, slow corner | at most 350 ps | 703.6 ps (flow estimate, clock wires on M5, `v9`), 862.6 ps (own check, the platform's clock wire figure, `v8`) (open) | run 008, 4d60987 |
+| skew within a domain, slow corner | at most 80 ps | `core_clk` 96.0 ps, `half_clk` 54.8 ps (flow estimate, `v9`); 149.6 and 121.6 ps (own check, `v8`) (open) | run 008, 4d60987 |
+| skew between the domains at crossing registers | at most 80 ps | -77.0 to 70.6 ps at SS (own check after the tree, `v8`; not yet on a routed database) | run 008, 4d60987 |
+| setup after the tree, slow corner | 0 ps at sign-off | -24.2 ps on register paths (`core_clk`), -36.2 ps (`half_clk`), -53.2 ps from `scan_in` in the flow's constraints (`v8`) | run 008, 4d60987 |
+| hold after the tree | 0 ps at sign-off | flow: -22.4 ps on 26 endpoints after repair; own check: -76.6 ps on 1,344 endpoints (FF, func) (`v8`) | run 008, 4d60987 |
+| hold buffers and delay cells | under 10% of cell area | 9.76% (1,830.4 of 18,748.4 um2) | `make check-physical`, run 008 (`v8`) |
 | global routing overflow | none | 0 with each bank facing its own column of logic (`v9`, 29.4% of the resources used, hold not repaired); 763 at best and not removed with the first bank pairs (`v6`) | run 008, 4d60987 |
 | setup and hold at sign-off in both modes, slew, DRC, LVS, IR, power | `signoff` | not run: no routed database | |
 
@@ -52,8 +52,8 @@ them (DR-20). Scan chains visit one clock group after the other, which took the
 failing hold endpoints before repair from about 30,000 to about 6,000 at the
 fast corner; a shift simulation passes through all 16 chains of the placed
 netlist, and the four-state reset simulation passes. Hold repair after the tree
-now finishes (28 minutes, 15,281 buffers; the own check counts hold buffers
-and delay cells at 9.4% of the cell area). The own
+now finishes (about 30 minutes and 15,500 buffers; the own check counts hold
+buffers and delay cells at 9.8% of the cell area). The own
 physical checks, the hand-off views and `make signoff` are written, each check
 with a fault target that has been seen to fail.
 
@@ -61,16 +61,17 @@ Open, each with its figure in `signoff/pending` where a check measures it:
 
 - The cell count is about twice the estimate, and with 21,925 scan flops the 16
   chains cannot stay within 1,000 flops each.
-- Insertion delay is about twice the limit, and skew within `core_clk` and
-  between the domains is over 80 ps (own check after the tree, run 008).
+- Insertion delay is about twice the limit, and skew within each domain is
+  over 80 ps (own check after the tree, run 008). Skew between the domains at
+  crossing registers is within 80 ps there, not yet on a routed database.
 - Global routing overflowed horizontally over the first bank pair (run 008,
   `v6`). The banks now face their halves across a column of logic each, which
   took setup at placement from -150 to -35 ps (`v8`) and routes globally
   without overflow before hold repair (`v9`).
-- Setup after the tree is -29.6 ps (slow corner), and the own check finds hold
-  misses at the fast corner after repair that the flow's estimate does not
-  show (its clock wires are estimated on M5, the check's with the platform's
-  figure).
+- Setup after the tree is -24.2 ps on register paths and -36.2 ps in
+  `half_clk` (slow corner, `v8`), and the own check finds hold misses at the
+  fast corner after repair that the flow's estimate does not show (its clock
+  wires are estimated on M5, the check's with the platform's figure).
 - Detailed routing, GDS, the hand-off views of a routed block, the full
   `signoff` run in modes `func` and `shift` at SS, TT and FF, and the scan and
   four-state simulations of the final netlist have not been run.
