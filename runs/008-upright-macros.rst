@@ -319,6 +319,28 @@ parasitics):
    * - slow ``core_clk`` hold
      - -8.9, 2 endpoints
 
+Global routing of ``v8``, with its 15,509 hold buffers, also ends without
+overflow (143 at the fifth extra iteration, 32 at the tenth, 6 at the
+fifteenth). The step took 48 minutes (pin access 21, routing 25), next to the
+CI run of the repository on the same machine::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              921506        427193           46.36%             0 /  0 /  0
+   M3             1330221        555080           41.73%             0 /  0 /  0
+   M4             1016606        384097           37.78%             0 /  0 /  0
+   M5             1082126        161529           14.93%             0 /  0 /  0
+   M6              953267        303526           31.84%             0 /  0 /  0
+   M7              811131         10571            1.30%             0 /  0 /  0
+   Total          6114857       1841996           30.12%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1303596 um
+   [INFO GRT-0014] Routed nets: 132596
+   [INFO ANT-0002] Found 0 net violations.
+
+The repair after global routing is skipped in this pass (``SKIP_INCREMENTAL_REPAIR``), so the step reports no timing. Detailed routing of ``v8`` was not
+started in this run: the notes of ``signoff`` give about 50 minutes of
+detailed routing for a flat 59,000 cells on 8 cores, so at 132,000 cells it
+would most likely not have ended within the session.
+
 Own checks after the tree
 -------------------------
 
@@ -373,7 +395,7 @@ Failures by class
      - the trunk and the balance chains; every group waits for the latest
    * - global routing
      - overflow 763 at best with bank pairs (``v6``); none with banks facing
-       their columns (``v9``)
+       their columns, before (``v9``) and after hold repair (``v8``)
      - horizontal wires cross an upright macro on M6 only
    * - slew, capacitance, DRC, LVS, IR, power, crossings, structure,
        equivalence

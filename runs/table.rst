@@ -74,10 +74,10 @@ is not yet repaired. Area is the standard cells without taps.
      - 17,068 after the tree
    * - :doc:`008 <008-upright-macros>`
      - global routing with pin access: overflow not removed with bank pairs
-       (``v6``), none with each bank facing its column (``v9``)
-     - -29.6 after repair (``v5``); -35.0 at placement (``v8``)
-     - -499 after repair (``v5``)
-     - -15.6 after repair (``v5``, flow estimate)
-     - 763 at best, then rising (``v6``); 0, 29.4% used (``v9``)
+       (``v6``), none with each bank facing its column (``v9``, ``v8``)
+     - -53.2 after repair (``v8``; -24.2 on register paths)
+     - -187 after repair (``v8``)
+     - -22.4 after repair (``v8``, flow estimate)
+     - 763 at best, then rising (``v6``); 0, 30.1% used (``v8``)
      - not routed
-     - 18,675 after the tree and hold repair (``v5``)
+     - 18,748 after the tree and hold repair (``v8``)

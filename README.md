@@ -39,7 +39,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | setup after the tree, slow corner | 0 ps at sign-off | -24.2 ps on register paths (`core_clk`), -36.2 ps (`half_clk`), -53.2 ps from `scan_in` in the flow's constraints (`v8`) | run 008, 4d60987 |
 | hold after the tree | 0 ps at sign-off | flow: -22.4 ps on 26 endpoints after repair; own check: -76.6 ps on 1,344 endpoints (FF, func) (`v8`) | run 008, 4d60987 |
 | hold buffers and delay cells | under 10% of cell area | 9.76% (1,830.4 of 18,748.4 um2) | `make check-physical`, run 008 (`v8`) |
-| global routing overflow | none | 0 with each bank facing its own column of logic (`v9`, 29.4% of the resources used, hold not repaired); 763 at best and not removed with the first bank pairs (`v6`) | run 008, 4d60987 |
+| global routing overflow | none | 0 with each bank facing its own column of logic, 30.1% of the resources used (`v8`, after hold repair); 763 at best and not removed with the first bank pairs (`v6`) | run 008, 4d60987 |
 | setup and hold at sign-off in both modes, slew, DRC, LVS, IR, power | `signoff` | not run: no routed database | |
 
 ## Status
@@ -66,8 +66,8 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   crossing registers is within 80 ps there, not yet on a routed database.
 - Global routing overflowed horizontally over the first bank pair (run 008,
   `v6`). The banks now face their halves across a column of logic each, which
-  took setup at placement from -150 to -35 ps (`v8`) and routes globally
-  without overflow before hold repair (`v9`).
+  took setup at placement from -150 to -35 ps and routes globally without
+  overflow, hold buffers included (`v8`).
 - Setup after the tree is -24.2 ps on register paths and -36.2 ps in
   `half_clk` (slow corner, `v8`), and the own check finds hold misses at the
   fast corner after repair that the flow's estimate does not show (its clock
