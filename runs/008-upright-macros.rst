@@ -336,10 +336,34 @@ CI run of the repository on the same machine::
    [INFO GRT-0014] Routed nets: 132596
    [INFO ANT-0002] Found 0 net violations.
 
-The repair after global routing is skipped in this pass (``SKIP_INCREMENTAL_REPAIR``), so the step reports no timing. Detailed routing of ``v8`` was not
-started in this run: the notes of ``signoff`` give about 50 minutes of
-detailed routing for a flat 59,000 cells on 8 cores, so at 132,000 cells it
-would most likely not have ended within the session.
+The repair after global routing is skipped in this pass (``SKIP_INCREMENTAL_REPAIR``), so the step reports no timing. A session of its own
+(the flow's ``run`` target on ``5_1_grt.odb``, ``estimate_parasitics
+-global_routing``, the flow's constraints read again with the built tree)
+gave, in ps::
+
+   grt timing: slow core_clk setup WNS   -310.6 ps    3579 failing endpoints
+   grt timing: slow core_clk hold  WNS   -129.9 ps     303 failing endpoints
+   grt timing: slow half_clk setup WNS     -7.7 ps       8 failing endpoints
+   grt timing: fast core_clk hold  WNS   -199.9 ps    1270 failing endpoints
+   grt timing: fast half_clk hold  WNS    -60.4 ps    1204 failing endpoints
+   grt timing: fast scan_clk hold  WNS   -199.9 ps    1658 failing endpoints
+
+Timing is far from met at global routing, so detailed routing was not started.
+Both worst paths end behind the clock gate of ``u_reasm/decode_clock``: the
+leaf buffer ``clkbuf_leaf_16_u_reasm/decode_clock`` arrives 237.3 ps after its
+parent at the slow corner (setup, launch side, ``u_reasm/decode_lower[3]`` to
+``u_reasm/write_main_data[32]``), and ``clkbuf_leaf_1_u_reasm/decode_clock``
+204.7 ps after its parent at the fast corner (hold, capture side,
+``u_hrx/port_hdr[9]`` to ``u_reasm/decode_length[1]``). Sixteen of the 17
+leaf nets of that gate are at most 26 um across (one spans 60 um), but they lie
+in two clusters about 140 um apart, in bank 0's column (x 225 to 247 um) and at
+the east end (x 364 to 402 um), so the gate's own tree crosses three macros and
+bank 1's column. The trunk stages
+also read longer than with the placement estimate (``half_clk`` branch 154.7
+ps, tap 111.3 ps at the slow corner). The tree was built and balanced on the
+placement estimate with clock wires on M5, which global routing does not bear
+out. Detailed routing of ``v8`` would also take long: the notes of ``signoff``
+give about 50 minutes of it for a flat 59,000 cells on 8 cores.
 
 Own checks after the tree
 -------------------------
@@ -381,12 +405,16 @@ Failures by class
    * - setup
      - ``v8`` after the tree and hold repair: -24.2 ps on register paths
        (``core_clk``), -36.2 ps in ``half_clk``, -53.2 ps from ``scan_in``
-       (flow constraints only)
-     - ``u_fport`` output registers behind hold buffers; chains that start far
-       from their scan port
+       (flow constraints only); at global routing -310.6 ps on 3,579
+       endpoints
+     - after the tree: ``u_fport`` output registers behind hold buffers, and
+       chains that start far from their scan port; at global routing: clock
+       leaf delays of up to 237 ps behind a gate whose registers lie 140 um
+       apart, on both sides of three macros
    * - hold
      - ``v8``: -22.4 ps at the fast corner on 26 endpoints after repair (flow
-       estimate); own check: -76.6 ps on 1,344 endpoints (func, FF)
+       estimate); own check: -76.6 ps on 1,344 endpoints (func, FF); at global
+       routing -199.9 ps on 1,270 endpoints (``core_clk``, fast)
      - skew inside the balanced groups; the own check and the flow estimate
        clock wires differently, so the routed database has to decide
    * - insertion and skew
@@ -401,3 +429,16 @@ Failures by class
        equivalence
      - not run
      - the run has no routed database
+
+Next pass
+---------
+
+Before detailed routing, the tree has to hold at global routing: gate groups
+that span a macro column (``u_reasm/decode_clock``) need a tree of their own on
+each side or their registers kept on one side, and the balance step has to
+measure arrivals with global-route parasitics, followed by repair there.
+Insertion and skew need the trunk and the balance chains shortened. Then
+detailed routing, filler, GDS and the final database of the floorplan of
+``v8``, the whole ``signoff`` run in both modes and every corner, the own
+checks, the hand-off views, the scan and four-state simulations on the final
+netlist, and an ECO stage on the routed database for the last hold misses.

@@ -75,9 +75,10 @@ is not yet repaired. Area is the standard cells without taps.
    * - :doc:`008 <008-upright-macros>`
      - global routing with pin access: overflow not removed with bank pairs
        (``v6``), none with each bank facing its column (``v9``, ``v8``)
-     - -53.2 after repair (``v8``; -24.2 on register paths)
+     - -53.2 after repair (``v8``; -24.2 on register paths); -310.6 at
+       global routing
      - -187 after repair (``v8``)
-     - -22.4 after repair (``v8``, flow estimate)
+     - -22.4 after repair (``v8``, flow estimate); -199.9 at global routing
      - 763 at best, then rising (``v6``); 0, 30.1% used (``v8``)
      - not routed
      - 18,748 after the tree and hold repair (``v8``)

@@ -13,8 +13,9 @@ block is a flat strip with seven SRAM macros between the host-side controller
 The block is **not signed off**. It has been carried through placement, a
 balanced clock tree with setup and hold repair, and the flow's global routing,
 whose pin access now reaches every macro pin (run 008). Global routing now
-finds no overflow, but no detailed routing, GDS or full sign-off run has been
-made yet.
+finds no overflow, but with its parasitics setup is -310.6 ps and hold
+-199.9 ps, because the clock tree was balanced on the placement estimate. No
+detailed routing, GDS or full sign-off run has been made yet.
 
 The RTL is frozen at commit 2729918, with a die of 424.44 x 107.73 um and a core
 of 422.28 x 105.57 um (see the floorplan section of the specification). A later
@@ -72,6 +73,11 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   `half_clk` (slow corner, `v8`), and the own check finds hold misses at the
   fast corner after repair that the flow's estimate does not show (its clock
   wires are estimated on M5, the check's with the platform's figure).
+- At global routing (`v8`) setup is -310.6 ps on 3,579 endpoints and hold
+  -199.9 ps on 1,270 endpoints (`core_clk`), with clock leaf delays of up to
+  237 ps behind a clock gate whose registers lie 140 um apart. The tree has to
+  be balanced and repaired against global-route parasitics before detailed
+  routing.
 - Detailed routing, GDS, the hand-off views of a routed block, the full
   `signoff` run in modes `func` and `shift` at SS, TT and FF, and the scan and
   four-state simulations of the final netlist have not been run.
