@@ -9,20 +9,29 @@ synthesis of run 007 (``v2``):
    :header-rows: 1
 
    * - Variant
-     - Commit of the scripts
+     - Commits of the scripts
      - What it is
    * - ``v5``
-     - c2c74b9 floorplan and scan, cts_finish.tcl as in 445137b (setup on 30%
-       of the endpoints, hold with the HB cells and a 10% cap)
-     - upright macros, tag context flush west in its column with its own M7
-       and M8 stripes; placement, tree, setup and hold repair
+     - floorplan 4516a0d, scan c2c74b9, repair after the tree 445137b (setup on
+       30% of the endpoints, hold with the HB cells and a 10% cap)
+     - upright macros in back-to-back pairs, tag context flush west in its
+       column with its own M7 and M8 stripes; placement, tree, setup and hold
+       repair
    * - ``v6``
      - as ``v5``, run with ``CTS_HOLD_REPAIR=0``
-     - the same tree and setup repair, hold not repaired; taken to routing
+     - the same tree and setup repair, hold not repaired; taken to global
+       routing
    * - ``v7``
-     - 4c07098 floorplan
+     - floorplan 689d0f8
      - the tag context flush east under both nets' M9 straps, no M7 stripes;
        placement and tree only
+   * - ``v8``
+     - floorplan 4d60987, repair after the tree d37a895
+     - each bank's halves facing a column of logic; placement, tree, setup and
+       hold repair, global routing
+   * - ``v9``
+     - as ``v8``, run with ``CTS_HOLD_REPAIR=0``
+     - the same tree and setup repair, hold not repaired; global routing
 
 The stage keys of ``v5`` and ``v6`` were taken before cts_finish.tcl changed to
 30% of the setup endpoints, so those two variants ran the 30% version while

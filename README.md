@@ -8,7 +8,7 @@ retires each descriptor in order, writes a completion entry and raises MSI-X. Th
 block is a flat strip with seven SRAM macros between the host-side controller
 (south) and the fabric-side controller (north).
 
-![Cells of run 008 after the clock tree](runs/008-clock-tree.png)
+![Cells of run 008 (v8, the present floorplan) after placement](runs/008-placement-v8.png)
 
 The block is **not signed off**. It has been carried through placement, a
 balanced clock tree with setup and hold repair, and the flow's global routing,
