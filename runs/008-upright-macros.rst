@@ -93,7 +93,8 @@ Setup is about 120 ps worse than in run 007 (-32.2 ps). The worst path runs
 from ``u_reasm/get_head[0]`` through two high-fanout buffers (31 and 51 loads)
 to ``u_reasm/u_get_release/second_start[6]``: the reassembly logic now lies on
 both sides of the bank pairs. Median positions of the cells on each macro's
-pins (``v6``, x in um) show why:
+pins (``v6``, x in um; a one-off session of the same logic as ``make
+macro-pin-sides``) show why:
 
 .. list-table::
    :header-rows: 1
@@ -120,9 +121,10 @@ signals cross both macros of the pair.
 Scan by clock group
 -------------------
 
-On the balanced tree of run 007 (``v4``), 30,000 endpoints failed hold at the
-fast corner before repair, and almost all of them between registers of
-different clock groups::
+On the balanced tree of run 007 (``v4``), about 31,000 endpoints failed hold
+at the fast corner before repair, and almost all of them between registers of
+different clock groups (a one-off session, committed afterwards as ``make
+hold-by-group``, which has not been run again in its committed form)::
 
    class SI 20334 worst -166.9
    class D 9699 worst -162.2
@@ -267,7 +269,18 @@ with the pairs::
    v8  check place: core_clk  fast hold  WNS    -14.1 ps
 
 The floorplan check of ``v8`` passes (chain length open as before), with every
-macro's pin side as the floorplan means it. A soft blockage between the ring
+macro's pin side as the floorplan means it, and its fault test catches the
+mirrored and the flat bank. Where the logic on the bank pins lies in ``v8``
+(``make macro-pin-sides FLOW_VARIANT=v8``, median x in um)::
+
+   u_reasm/u_bank0_lo/u_macro MY at x 200.1: rd_out n=128 median=302 wd_in n=128 median=258
+   u_reasm/u_bank0_hi/u_macro R0 at x 261.8: rd_out n=128 median=307 wd_in n=128 median=341
+   u_reasm/u_bank1_lo/u_macro MY at x 282.9: rd_out n=128 median=303 wd_in n=128 median=303
+   u_reasm/u_bank1_hi/u_macro R0 at x 344.6: rd_out n=128 median=341 wd_in n=128 median=342
+
+Bank 1's data and bank 0's write data stay in their columns, but bank 0's read
+data goes to the read logic in bank 1's column and crosses the back-to-back
+pair, where the remaining overflow of global routing lay. A soft blockage between the ring
 and the tag context, which stood back to back in ``v5``, is left over from
 then: it now covers a pocket of rows 12.7 um wide, which the placer leaves
 empty (white in the picture, left of the context).
@@ -348,7 +361,7 @@ CI run of the repository on the same machine::
 The repair after global routing is skipped in this pass (``SKIP_INCREMENTAL_REPAIR``), so the step reports no timing. A session of its own
 (the flow's ``run`` target on ``5_1_grt.odb``, ``estimate_parasitics
 -global_routing``, the flow's constraints read again with the built tree)
-gave, in ps::
+(``make grt-timing FLOW_VARIANT=v8``) gave, in ps::
 
    grt timing: slow core_clk setup WNS   -310.6 ps    3579 failing endpoints
    grt timing: slow core_clk hold  WNS   -129.9 ps     303 failing endpoints

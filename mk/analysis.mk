@@ -1,0 +1,15 @@
+# One-off analysis sessions behind figures of the run records
+
+.PHONY: grt-timing hold-by-group macro-pin-sides
+
+# Setup and hold per clock and corner with global-route parasitics
+grt-timing:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/analysis/grt_timing.tcl) RUN_LOG_NAME_STEM=grt_timing
+
+# Failing hold endpoints after the tree, by class and clock group
+hold-by-group:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/analysis/hold_by_group.tcl) RUN_LOG_NAME_STEM=hold_by_group
+
+# Median position of the logic on each macro pin bus after placement
+macro-pin-sides:
+	MACRO_DB=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_init scripts/analysis/macro_pin_sides.tcl
