@@ -136,6 +136,8 @@ open.
 | `make handoff`, `make handoff-check` | GDS, LEF, timing model and SPEF for each corner, netlists and SDC for each mode, and their read-back |
 | `make model` | the protocol models |
 | `make picture`, `make picture-gds` | a picture of a stage's database by cell class (`FLOW_VARIANT=v5 PICTURE_STAGE=3_place`), or of the final GDS in the kit's layer colours |
+| `make picture-congestion` | the global router's overflow over the core and macros (`CONGESTION_REPORT=...`) |
+| `make grt-timing`, `make hold-by-group`, `make macro-pin-sides` | analysis sessions behind figures of the run records: timing with global-route parasitics, failing hold endpoints by clock group after the tree, and where the logic on each macro bus lies |
 
 Each own check has a `-fault` or `-faults` target that shows it failing on a
 bad input.
