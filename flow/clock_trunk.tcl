@@ -12,6 +12,124 @@ set roots [dict create \
   core_clk [get_nets -of_objects [get_pins u_core_clock_mux/u_clock_select/Y]] \
   half_clk [get_nets -of_objects [get_pins u_half_clock_mux/u_clock_select/Y]]]
 
+# split wide clock gates
+# A gate's own tree spans all of its registers. In run 008 (v8) 35 gates
+# had registers over more than 60 um of the strip, up to 192 um and on
+# both sides of macros, and at global routing their leaf buffers arrived up
+# to 237 ps late. Each such gate gets a copy for every further stretch of
+# at most gate_span um along the strip, placed in the middle of the
+# stretch's registers and fed by the same clock, enable and scan enable,
+# so every gate tree stays local and the trunk reaches each copy from the
+# tap of its quarter. A stretch of fewer than gate_least registers joins
+# its neighbour. Every gate then stands in the middle of its registers.
+set gate_span 45.0
+
+# place a gate in the middle of its registers
+# The tree builder puts the root of a gate's tree in the middle of the
+# registers, and the gate drives it through whatever wire lies between.
+# In run 008 (v10) an ICGx2 left 44 um from its tree's root took 150 ps at
+# global routing. The gate's enable is a data path, which repair buffers.
+proc place_gate {gate stretch} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $stretch {
+    set sum_x [expr {$sum_x + [lindex $sink 0]}]
+    set sum_y [expr {$sum_y + [lindex $sink 1]}]
+  }
+  $gate setLocation [expr {round(1000 * $sum_x / [llength $stretch])}] \
+    [expr {round(1000 * $sum_y / [llength $stretch])}]
+  $gate setPlacementStatus PLACED
+}
+set gate_least 16
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clone_index 0
+set clone_log [open $::env(REPORTS_DIR)/clock_gate_copies.txt w]
+puts $clone_log "# copies of wide clock gates (flow/clock_trunk.tcl): gate, copy, registers, x range in um"
+foreach gate $gates {
+  set output [$gate findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list [expr {$x / 1000.0}] [expr {$y / 1000.0}] $iterm]
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  # stretches along the strip
+  set stretches {}
+  set current {}
+  foreach sink $sinks {
+    if {[llength $current] && [lindex $sink 0] - [lindex $current 0 0] > $gate_span} {
+      lappend stretches $current
+      set current {}
+    }
+    lappend current $sink
+  }
+  lappend stretches $current
+  set merged {}
+  foreach stretch $stretches {
+    if {[llength $merged] && [llength $stretch] < $gate_least} {
+      lset merged end [concat [lindex $merged end] $stretch]
+    } elseif {[llength $merged] && [llength [lindex $merged end]] < $gate_least} {
+      lset merged end [concat [lindex $merged end] $stretch]
+    } else {
+      lappend merged $stretch
+    }
+  }
+  if {[llength $merged] < 2} {
+    place_gate $gate [lindex $merged 0]
+    continue
+  }
+  # the gate keeps the stretch nearest to it
+  lassign [$gate getLocation] gate_x gate_y
+  set keep 0
+  set best 1e12
+  for {set i 0} {$i < [llength $merged]} {incr i} {
+    set stretch [lindex $merged $i]
+    set middle [expr {([lindex $stretch 0 0] + [lindex $stretch end 0]) / 2.0}]
+    if {abs($middle - $gate_x / 1000.0) < $best} {
+      set best [expr {abs($middle - $gate_x / 1000.0)}]
+      set keep $i
+    }
+  }
+  for {set i 0} {$i < [llength $merged]} {incr i} {
+    set stretch [lindex $merged $i]
+    set range [format "%.1f..%.1f" [lindex $stretch 0 0] [lindex $stretch end 0]]
+    if {$i == $keep} {
+      place_gate $gate $stretch
+      puts $clone_log "[$gate getName] (kept) [llength $stretch] $range"
+      continue
+    }
+    set name clock_gate_copy_$clone_index
+    incr clone_index
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      set feed [[$gate findITerm $pin] getNet]
+      if {$feed ne "NULL"} {
+        [$copy findITerm $pin] connect $feed
+      }
+    }
+    set copy_net [odb::dbNet_create $block $name]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $stretch {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_gate $copy $stretch
+    puts $clone_log "[$gate getName] $name [llength $stretch] $range"
+  }
+}
+close $clone_log
+puts "clock trunk: $clone_index copies of wide clock gates"
+
 # take macro clock pins off
 # Each macro clock pin is moved to the clock net of its nearest register
 # after the tree is built. Left on the root, the macros would get a tree of
