@@ -131,3 +131,30 @@ final-run:
 	rm -f $(FLOW_RESULTS)/6_*
 	$(ORFS) do-finish
 	$(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'
+
+# Hold ECO on a routed block (flow/eco.tcl)
+# make eco FLOW_VARIANT=NEW ECO_FROM=OLD starts from OLD's final database
+# and writes NEW's final database and GDS. NEW takes OLD's keys, so that
+# the ECO runs again only when OLD's final views or the ECO's inputs
+# change.
+ECO_HOLD_MARGIN ?= 5
+ECO_INPUTS = flow/eco.tcl constraints/flow.sdc flow/route.mk flow/final_report_pre.tcl
+ECO_SOURCE = $(FLOW_WORK)/results/asap7/rma_engine/$(ECO_FROM)
+.PHONY: eco eco-run
+eco:
+	test -n "$(ECO_FROM)" -a -s $(ECO_SOURCE)/keys/final.key
+	mkdir -p $(FLOW_RESULTS) $(FLOW_KEYS)
+	for key in synth floorplan place cts grt route final; do cp $(ECO_SOURCE)/keys/$$key.key $(FLOW_KEYS)/; done
+	$(STAGE) eco $(FLOW_KEYS) $(FLOW_RESULTS)/6_final.gds final $(ECO_INPUTS) -- \
+	  $(MAKE) --no-print-directory eco-run ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+eco-run:
+	rm -f $(FLOW_RESULTS)/6_*
+	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_2_yosys.sdc $(FLOW_RESULTS)/
+	cp $(ECO_SOURCE)/6_final.odb $(FLOW_RESULTS)/6_eco_start.odb
+	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_eco_start.sdc
+	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	test -f $(FLOW_RESULTS)/6_1_fill.odb -a -f $(FLOW_RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_report
+	$(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'

@@ -1,0 +1,120 @@
+# Hold ECO on the routed block
+#
+# make eco FLOW_VARIANT=NEW ECO_FROM=OLD copies OLD's final database to
+# NEW as 6_eco_start.odb and runs this script there through the flow's
+# run target. It extracts the routed wires, repairs hold at both corners
+# with the margin ECO_HOLD_MARGIN (ps), places only the new cells, routes
+# the changed nets again and writes 6_1_fill.odb and 6_1_fill.sdc, from
+# which the flow's final report and GDS steps make NEW's final views.
+# Written and not yet run: no routed block had been finished when it was
+# committed.
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables final
+load_design 6_eco_start.odb 6_eco_start.sdc
+set block [ord::get_db_block]
+
+# read constraints with the built tree
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+source $::env(FLOW_SDC)
+
+# extract the routed wires
+# The extraction rules have one corner; both timing corners read the
+# same parasitics, as the final report of the flow does.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_eco_start.spef
+write_spef $spef
+
+# start the incremental routing
+# New and changed nets are then estimated from global routes, and every
+# other net keeps its extracted wires.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# report timing
+proc eco_report {when} {
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set failing [find_timing_paths -corner $corner -path_delay $delay \
+        -slack_max 0.0 -group_path_count 1000000 -endpoint_path_count 1]
+      set worst [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1]
+      if {![llength $worst]} {
+        error "eco: no $delay path at $corner"
+      }
+      puts [format "eco: %-6s %-4s %-5s WNS %8.1f ps  %6d failing endpoints" $when $corner \
+        [dict get {max setup min hold} $delay] [sta::time_sta_ui [[lindex $worst 0] slack]] \
+        [llength $failing]]
+    }
+  }
+}
+eco_report before
+
+# keep the placed cells
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [$inst getPlacementStatus]
+}
+
+# repair hold
+# The HB delay cells are freed, as after the tree (flow/cts_finish.tcl).
+foreach cell [get_lib_cells */HB*xp67_ASAP7_75t_*] {
+  unset_dont_use $cell
+}
+set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 5} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+
+# place the new cells only
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name]} {
+    $inst setPlacementStatus [dict get $placed $name]
+  }
+}
+check_placement -verbose
+set added [expr {[llength [$block getInsts]] - [dict size $placed]}]
+puts "eco: $added cells added"
+
+# route the changed nets
+global_route -end_incremental
+global_connect
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  # A routed block can stop with DRT-1231 on nets that were not touched.
+  # Then every signal wire is taken up and the block routed again from
+  # its global routes.
+  puts "eco: detailed routing stopped: $message"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
+if {![design_is_routed]} {
+  error "eco: unrouted nets are left"
+}
+
+# fill and write
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
