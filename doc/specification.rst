@@ -510,6 +510,16 @@ with a chain of small buffers until its mean arrival at the slow corner meets
 the latest group mean of both clocks. Macro clock pins are taken off the macro
 tree and hung on the register tree.
 
+A gate whose registers spread along the strip would get one tree across
+macros and columns, whose leaves the balancing step cannot even out. Before
+the tree is built, each gate with registers over more than 45 um of the
+strip gets a copy for every further 45 um stretch (56 copies in run 009),
+fed by the same clock, enable and scan enable, and each copy is placed in
+the middle of its stretch. Clock wires are routed on M4 to M7, as the
+platform sets it. Run 009 measured the tree at global routing with the
+copies, with the gates moved to their registers as well and with clock
+wires on M5 to M7; the copies alone timed best there.
+
 .. list-table::
    :header-rows: 1
 

@@ -21,14 +21,13 @@ set roots [dict create \
 # stretch's registers and fed by the same clock, enable and scan enable,
 # so every gate tree stays local and the trunk reaches each copy from the
 # tap of its quarter. A stretch of fewer than gate_least registers joins
-# its neighbour. Every gate then stands in the middle of its registers.
+# its neighbour.
 set gate_span 45.0
 
-# place a gate in the middle of its registers
-# The tree builder puts the root of a gate's tree in the middle of the
-# registers, and the gate drives it through whatever wire lies between.
-# In run 008 (v10) an ICGx2 left 44 um from its tree's root took 150 ps at
-# global routing. The gate's enable is a data path, which repair buffers.
+# place a copy in the middle of its registers
+# Moving every gate there as well (run 009, v11) put gates far from the
+# leaf buffers of their taps' trees, and timing at global routing got
+# worse, so the gates themselves stay where the placer put them.
 proc place_gate {gate stretch} {
   set sum_x 0.0
   set sum_y 0.0
@@ -82,10 +81,7 @@ foreach gate $gates {
       lappend merged $stretch
     }
   }
-  if {[llength $merged] < 2} {
-    place_gate $gate [lindex $merged 0]
-    continue
-  }
+  if {[llength $merged] < 2} continue
   # the gate keeps the stretch nearest to it
   lassign [$gate getLocation] gate_x gate_y
   set keep 0
@@ -102,7 +98,6 @@ foreach gate $gates {
     set stretch [lindex $merged $i]
     set range [format "%.1f..%.1f" [lindex $stretch 0 0] [lindex $stretch end 0]]
     if {$i == $keep} {
-      place_gate $gate $stretch
       puts $clone_log "[$gate getName] (kept) [llength $stretch] $range"
       continue
     }

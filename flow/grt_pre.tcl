@@ -6,11 +6,3 @@
 # pin access; over the macros M6 has no pins, so M6 is derated by 15% only.
 set_global_routing_layer_adjustment M6 0.15
 puts "global route: M6 derated by 15%, other layers as the platform sets them"
-
-# Clock wires on M5 to M7
-# The tree is built and balanced with clock wires estimated on M5. Routed
-# on M4 to M7, as the platform sets it, the trunk wires of run 008 (v10)
-# wandered over M4, M5 and M6 and each trunk stage read 60 to 111 ps at
-# global routing. M6 is then the only horizontal clock layer.
-set_routing_layers -clock M5-M7
-puts "global route: clock wires on M5 to M7"
