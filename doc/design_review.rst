@@ -156,7 +156,12 @@ First review
        delays every group to the latest one (runs 006 and 007). In run 008 the
        group means lie within 25 ps, but insertion (658 ps in the flow's
        estimate, 828 ps in the own check) and skew inside groups still miss
-       their limits.
+       their limits. At global routing (run 008, ``v8``) leaves behind gates
+       whose registers lie up to 192 um apart arrived up to 237 ps late; with
+       a copy of each such gate for every 45 um of its registers (run 009,
+       ``v10``) setup there went from -310.6 to -273.4 ps and hold from
+       -199.9 to -140.2 ps, still far from met, because the trunk and leaf
+       wires of global routing are slower than the tree's estimate.
    * - DR-18
      - Single feed points at 50 um bumps gave about 2.7% drop at 1.6 W/mm2,
        and this block runs at more than that.

@@ -995,7 +995,8 @@ and the review table names the run that covers each one.
 Each own check has a fault target that shows it failing on a bad input. The
 protocol models, the bench, mutants and coverage have been run as the README
 gives. The full sign-off has not been run: the flow stopped in the pin access
-of global routing in run 007, and in run 008, with upright macros, pin access
-passed but global routing did not remove its overflow over the first bank
-arrangement. The own physical checks have run on the clock-tree databases of
-runs 007 and 008 only.
+of global routing in run 007; in run 008, with upright macros, global routing
+passed without overflow once each bank faced its own column of logic; in run
+009 the first round of detailed routing left 53,647 violations, and the
+rounds after it could not end within a working session. The own physical
+checks have run on the clock-tree databases of runs 007 and 008 only.

@@ -82,3 +82,13 @@ is not yet repaired. Area is the standard cells without taps.
      - 763 at best, then rising (``v6``); 0, 30.1% used (``v8``)
      - not routed
      - 18,748 after the tree and hold repair (``v8``)
+   * - :doc:`009 <009-first-detailed-route>`
+     - global routing with wide gates copied (``v10``, ``v11``); first round of
+       detailed routing of ``v8``
+     - -52.0 after repair (``v10``); -273.4 at global routing (``v10``)
+     - -576 after repair (``v10``)
+     - -34.1 after repair (``v10``, flow estimate); -140.2 at global routing
+       (``v10``)
+     - 0, 30.4% used (``v10``); 0, 30.0% used (``v11``)
+     - 53,647 violations after the first round (``v8``), not finished
+     - not measured

@@ -11,11 +11,13 @@ block is a flat strip with seven SRAM macros between the host-side controller
 ![Cells of run 008 (v8, the present floorplan) after placement](runs/008-placement-v8.png)
 
 The block is **not signed off**. It has been carried through placement, a
-balanced clock tree with setup and hold repair, and the flow's global routing,
-whose pin access now reaches every macro pin (run 008). Global routing now
-finds no overflow, but with its parasitics setup is -310.6 ps and hold
--199.9 ps, because the clock tree was balanced on the placement estimate. No
-detailed routing, GDS or full sign-off run has been made yet.
+balanced clock tree with setup and hold repair, and the flow's global routing
+without overflow (runs 008 and 009). Timed with global-route parasitics it
+misses setup by 273.4 ps and hold by 140.2 ps (`v10`, run 009), because the
+tree was balanced on the placement estimate. Detailed routing was started for
+the first time in run 009: its first round took about 90 minutes and left
+53,647 violations, and the following rounds could not end within a working
+session. No routed database, GDS or full sign-off run exists yet.
 
 The RTL is frozen at commit 2729918, with a die of 424.44 x 107.73 um and a core
 of 422.28 x 105.57 um (see the floorplan section of the specification). A later
@@ -41,6 +43,8 @@ RTL change needs a reason from a report, a review or a failing test.
 | hold after the tree | 0 ps at sign-off | flow: -22.4 ps on 26 endpoints after repair; own check: -76.6 ps on 1,344 endpoints (FF, func) (`v8`) | run 008, 4d60987 |
 | hold buffers and delay cells | under 10% of cell area | 9.76% (1,830.4 of 18,748.4 um2) | `make check-physical`, run 008 (`v8`) |
 | global routing overflow | none | 0 with each bank facing its own column of logic, 30.1% of the resources used (`v8`, after hold repair); 763 at best and not removed with the first bank pairs (`v6`) | run 008, 4d60987 |
+| setup and hold with global-route parasitics | 0 ps at sign-off | setup -273.4 ps on 2,983 endpoints, hold -140.2 ps on 1,679 endpoints (`core_clk`, slow and fast) with wide clock gates copied (`v10`); -310.6 and -199.9 ps without (`v8`) | `make grt-timing`, runs 008 and 009, 3d9b979 |
+| detailed routing | no violation | 53,647 violations after the first round (`v8`); not finished | run 009 |
 | setup and hold at sign-off in both modes, slew, DRC, LVS, IR, power | `signoff` | not run: no routed database | |
 
 ## Status
@@ -73,14 +77,21 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   `half_clk` (slow corner, `v8`), and the own check finds hold misses at the
   fast corner after repair that the flow's estimate does not show (its clock
   wires are estimated on M5, the check's with the platform's figure).
-- At global routing (`v8`) setup is -310.6 ps on 3,579 endpoints and hold
+- At global routing (`v8`) setup was -310.6 ps on 3,579 endpoints and hold
   -199.9 ps on 1,270 endpoints (`core_clk`), with clock leaf delays of up to
-  237 ps behind a clock gate whose registers lie 140 um apart. The tree has to
-  be balanced and repaired against global-route parasitics before detailed
-  routing.
-- Detailed routing, GDS, the hand-off views of a routed block, the full
-  `signoff` run in modes `func` and `shift` at SS, TT and FF, and the scan and
-  four-state simulations of the final netlist have not been run.
+  237 ps behind a clock gate whose registers lie 140 um apart. A copy of each
+  wide gate for every 45 um of its registers (`v10`, run 009) gave -273.4 and
+  -140.2 ps; moving the gates to their registers and routing clocks on M5 to
+  M7 as well (`v11`) gave -328.3 and -242.2 ps and was taken back. Trunk and
+  leaf wires are slower at global routing than the tree's estimate, so the
+  tree has to be balanced on global-route delays before detailed routing.
+- Detailed routing of `v8` (run 009) left 53,647 violations after its first
+  round of about 90 minutes, and its second round would have taken over two
+  hours; the cause of the violations is to be found before it is run again.
+- GDS, the hand-off views of a routed block, the full `signoff` run in modes
+  `func` and `shift` at SS, TT and FF, the scan and four-state simulations of
+  the final netlist, and the hold ECO stage (`make eco`, written, never run)
+  have not been run.
 - The own check of hold by class times only 5,817 of 21,925 scan inputs in
   shift mode, because OpenSTA passes no rising edge through a clock gate whose
   SE is held at 1 by case analysis. The notes of `signoff` for ASAP7 say that
@@ -137,6 +148,8 @@ open.
 | `make model` | the protocol models |
 | `make picture`, `make picture-gds` | a picture of a stage's database by cell class (`FLOW_VARIANT=v5 PICTURE_STAGE=3_place`), or of the final GDS in the kit's layer colours |
 | `make picture-congestion` | the global router's overflow over the core and macros (`CONGESTION_REPORT=...`) |
+| `make picture-drc` | the detailed router's violations over the core and macros, with counts by type, layer and slice (`DRC_REPORT=...`) |
+| `make eco` | hold ECO on a routed block, written as a new variant (`FLOW_VARIANT=NEW ECO_FROM=OLD`); not yet run |
 | `make grt-timing`, `make hold-by-group`, `make macro-pin-sides` | analysis sessions behind figures of the run records: timing with global-route parasitics, failing hold endpoints by clock group after the tree, and where the logic on each macro bus lies |
 
 Each own check has a `-fault` or `-faults` target that shows it failing on a
