@@ -1,10 +1,15 @@
 # One-off analysis sessions behind figures of the run records
 
-.PHONY: grt-timing hold-by-group macro-pin-sides
+.PHONY: grt-timing grt-groups hold-by-group macro-pin-sides
 
 # Setup and hold per clock and corner with global-route parasitics
 grt-timing:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/analysis/grt_timing.tcl) RUN_LOG_NAME_STEM=grt_timing
+
+# Clock arrival by balance group with global-route parasitics
+grt-groups:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/analysis/grt_groups.tcl) RUN_LOG_NAME_STEM=grt_groups \
+	  FLOW_DIR=$(abspath flow)
 
 # Failing hold endpoints after the tree, by class and clock group
 hold-by-group:

@@ -127,10 +127,28 @@ x = 265 um read 192.4 ps, and a balance buffer 95.2 ps: the moved gate
 that fed it. Hold at the fast corner was -242.2 ps on 3,209 endpoints. Both
 changes of ``v11`` were taken back; the committed tree is ``v10``'s.
 
-The tree has to be balanced on the delays that global routing gives, not on
-the placement estimate: the next pass measures the group arrivals with
-global-route parasitics and sets the balance chains from them, before any
-repair there.
+Where the skew lies at global routing was measured on ``v10`` by group of
+the balance step (``make grt-groups FLOW_VARIANT=v10``, slow corner)::
+
+   grt groups: 21937 registers in 499 groups, group means 721.3 to 957.6 ps (spread 236.3 ps)
+   grt groups: spread inside a group: median 0.5 ps, 90th percentile 7.0 ps, widest 149.0 ps
+   grt groups: latest mean  core_clk u_reasm/u_write_gate/u_icg    267 registers  mean  957.6  min  847.7  max  977.0  spread  129.3
+   grt groups: latest mean  core_clk clock_gate_copy_50             68 registers  mean  914.5  min  912.4  max  917.8  spread    5.4
+   grt groups: earliest mean half_clk clock_balance_4126/A          189 registers  mean  721.3  min  717.6  max  726.9  spread    9.4
+   grt groups: widest     core_clk clock_balance_1866/A           1180 registers  mean  835.9  min  805.2  max  954.2  spread  149.0
+   grt groups: widest     core_clk clock_balance_3787/A           1003 registers  mean  764.5  min  742.1  max  867.5  spread  125.4
+
+Nine groups in ten spread by 7 ps or less inside: the skew is between the
+groups, whose means the balance step had set within 23.6 ps on the placement
+estimate and which global routing spreads over 236 ps. A few groups are wide
+inside: two tap groups of over 1,000 registers and the two gates
+``u_reasm/u_write_gate`` and ``u_decode_gate``, which kept a stretch of
+their registers away from themselves.
+
+The tree therefore has to be balanced on the delays that global routing
+gives: the next pass measures the group means with global-route parasitics
+and sets the balance chains from them (a global route, then the chains, then
+an incremental global route), before any repair there.
 
 Not run in this pass
 --------------------
@@ -174,8 +192,8 @@ Next pass
 
 Find where the detailed router's violations lie (``make picture-drc`` on the
 report of a first round) and remove their cause at placement or global
-routing; balance the tree on global-route delays (measure the group
-arrivals with global-route parasitics and set the balance chains from
-them), then repair there; then detailed routing with the committed rounds,
+routing; balance the tree on global-route delays (the group means spread
+236 ps there while nine groups in ten spread 7 ps or less inside), then
+repair there; then detailed routing with the committed rounds,
 the final views, the whole ``signoff`` run, the own checks on the routed
 database and the hold ECO stage.

@@ -82,8 +82,9 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   237 ps behind a clock gate whose registers lie 140 um apart. A copy of each
   wide gate for every 45 um of its registers (`v10`, run 009) gave -273.4 and
   -140.2 ps; moving the gates to their registers and routing clocks on M5 to
-  M7 as well (`v11`) gave -328.3 and -242.2 ps and was taken back. Trunk and
-  leaf wires are slower at global routing than the tree's estimate, so the
+  M7 as well (`v11`) gave -328.3 and -242.2 ps and was taken back. With
+  global-route parasitics the balance groups' means spread 236 ps, while nine
+  groups in ten spread 7 ps or less inside (`make grt-groups`, `v10`), so the
   tree has to be balanced on global-route delays before detailed routing.
 - Detailed routing of `v8` (run 009) left 53,647 violations after its first
   round of about 90 minutes, and its second round would have taken over two
@@ -150,7 +151,7 @@ open.
 | `make picture-congestion` | the global router's overflow over the core and macros (`CONGESTION_REPORT=...`) |
 | `make picture-drc` | the detailed router's violations over the core and macros, with counts by type, layer and slice (`DRC_REPORT=...`) |
 | `make eco` | hold ECO on a routed block, written as a new variant (`FLOW_VARIANT=NEW ECO_FROM=OLD`); not yet run |
-| `make grt-timing`, `make hold-by-group`, `make macro-pin-sides` | analysis sessions behind figures of the run records: timing with global-route parasitics, failing hold endpoints by clock group after the tree, and where the logic on each macro bus lies |
+| `make grt-timing`, `make grt-groups`, `make hold-by-group`, `make macro-pin-sides` | analysis sessions behind figures of the run records: timing and clock arrival by balance group with global-route parasitics, failing hold endpoints by clock group after the tree, and where the logic on each macro bus lies |
 
 Each own check has a `-fault` or `-faults` target that shows it failing on a
 bad input.
