@@ -1,6 +1,6 @@
 # One-off analysis sessions behind figures of the run records
 
-.PHONY: grt-timing grt-groups hold-by-group macro-pin-sides
+.PHONY: grt-timing grt-groups grt-balance-trial hold-by-group macro-pin-sides
 
 # Setup and hold per clock and corner with global-route parasitics
 grt-timing:
@@ -10,6 +10,10 @@ grt-timing:
 grt-groups:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/analysis/grt_groups.tcl) RUN_LOG_NAME_STEM=grt_groups \
 	  FLOW_DIR=$(abspath flow)
+
+# Trial of balancing the clock groups on global-route delays
+grt-balance-trial:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/analysis/grt_balance_trial.tcl) RUN_LOG_NAME_STEM=grt_balance_trial
 
 # Failing hold endpoints after the tree, by class and clock group
 hold-by-group:

@@ -146,9 +146,21 @@ inside: two tap groups of over 1,000 registers and the two gates
 their registers away from themselves.
 
 The tree therefore has to be balanced on the delays that global routing
-gives: the next pass measures the group means with global-route parasitics
-and sets the balance chains from them (a global route, then the chains, then
-an incremental global route), before any repair there.
+gives: the group means measured with global-route parasitics, the balance
+chains set from them, and the changed nets routed again incrementally,
+before any repair there. A trial of that on ``v10`` (``make
+grt-balance-trial``, nothing written back) put 4,395 buffers ahead of the
+early groups in its first pass, and then stopped in the timer both times it
+was run::
+
+   grt balance trial: pass 1, 499 groups, means 721.3 to 957.6 ps
+   grt balance trial: pass 1 inserted 4395 buffers
+   [ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm.
+
+The stack ends in the arrival search of an input delay's reference pin
+(``enqueueRefPinInputDelays``); the port budgets name register clock pins as
+reference pins. Reading the constraints again after the insertion did not
+help. The cause is not settled, so the trial gives no figure.
 
 Not run in this pass
 --------------------

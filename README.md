@@ -151,7 +151,7 @@ open.
 | `make picture-congestion` | the global router's overflow over the core and macros (`CONGESTION_REPORT=...`) |
 | `make picture-drc` | the detailed router's violations over the core and macros, with counts by type, layer and slice (`DRC_REPORT=...`) |
 | `make eco` | hold ECO on a routed block, written as a new variant (`FLOW_VARIANT=NEW ECO_FROM=OLD`); not yet run |
-| `make grt-timing`, `make grt-groups`, `make hold-by-group`, `make macro-pin-sides` | analysis sessions behind figures of the run records: timing and clock arrival by balance group with global-route parasitics, failing hold endpoints by clock group after the tree, and where the logic on each macro bus lies |
+| `make grt-timing`, `make grt-groups`, `make grt-balance-trial`, `make hold-by-group`, `make macro-pin-sides` | analysis sessions behind figures of the run records: timing and clock arrival by balance group with global-route parasitics, a trial of balancing there (stops with ORD-2018, run 009), failing hold endpoints by clock group after the tree, and where the logic on each macro bus lies |
 
 Each own check has a `-fault` or `-faults` target that shows it failing on a
 bad input.
