@@ -4,5 +4,33 @@
 # wires cross them on M6 alone (run 008: all overflow was horizontal, over
 # and beside the bank 0 pair). The platform derates every layer by 25% for
 # pin access; over the macros M6 has no pins, so M6 is derated by 15% only.
+# Derating M2 by half and M3 by 40% as well, to leave them to pin access
+# (run 010, v12), left 15 overflows after 25 extra rounds of the global
+# router, which then dropped a clock net's rule and was back at 117 ten
+# rounds later; that run was stopped.
 set_global_routing_layer_adjustment M6 0.15
 puts "global route: M6 derated by 15%, other layers as the platform sets them"
+
+# Unique names
+# The balance step and the gate copies name a new buffer and the net it
+# drives alike. A Verilog netlist cannot hold a wire and an instance of one
+# name in a module, so the sign-off tools' reading of the written netlist
+# stopped on the first one (clock_balance_0, run 010). Each such net gets
+# the suffix _net before routing; nothing else changes.
+proc rename_shadowed_nets {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} { continue }
+    set new "${name}_net"
+    set k 0
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+      set new "${name}_net[incr k]"
+    }
+    $net rename $new
+    incr count
+  }
+  puts "global route: renamed $count nets that had an instance's name"
+}
+rename_shadowed_nets

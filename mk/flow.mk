@@ -114,9 +114,12 @@ grt-run:
 	rm -f $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_1_grt
 
+# Detailed routing runs on a thread count of its own, fixed so that a run
+# repeats exactly; at 14 threads its first round needs about 40 GB.
+ROUTE_CORES = 14
 route: grt
 	$(STAGE) route $(FLOW_KEYS) $(FLOW_RESULTS)/5_route.odb grt $(ROUTE_INPUTS) -- \
-	  $(MAKE) --no-print-directory route-run
+	  $(MAKE) --no-print-directory route-run FLOW_CORES=$(ROUTE_CORES)
 
 route-run:
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb
