@@ -30,8 +30,15 @@ echo "write_verilog -noattr $out_dir/cells.v" >> "$script"
 echo "scan cells: reading $(grep -c read_liberty "$script") libraries"
 yosys -q "$script"
 
-# Add the physical-only cells
-for cell in TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL; do
+# Add the physical-only cells: taps, and the filler and decap cells of a
+# final database
+physical_cells=""
+for vt in R L SL; do
+  for name in TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10; do
+    physical_cells="$physical_cells ${name}_ASAP7_75t_$vt"
+  done
+done
+for cell in $physical_cells; do
   if ! grep -q "^module $cell(" "$out_dir/cells.v"; then
     printf 'module %s;\nendmodule\n' "$cell" >> "$out_dir/cells.v"
   fi
