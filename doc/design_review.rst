@@ -115,7 +115,9 @@ First review
        netlist; on the placed netlist of run 006 it found ``scan_out[13]``
        unknown after reset, and chains now end on reset flops (run 007). It
        passes on the placed netlist of run 008 (``v5``), whose chains follow
-       the clock groups; it has not been run on a final netlist.
+       the clock groups. On the final netlist of run 010 (``v13``) it fails:
+       ``scan_out[1]`` stays unknown after reset in functional mode, because
+       its chain ends on a flop without reset (open).
    * - DR-13
      - After ``core_rst_n`` fell, ``frx_ready`` and the AXI4-Lite ready outputs
        stayed high for two or three half cycles and accepted transfers that were
@@ -161,7 +163,10 @@ First review
        a copy of each such gate for every 45 um of its registers (run 009,
        ``v10``) setup there went from -310.6 to -273.4 ps and hold from
        -199.9 to -140.2 ps, still far from met, because the trunk and leaf
-       wires of global routing are slower than the tree's estimate.
+       wires of global routing are slower than the tree's estimate. Routed
+       and extracted (run 010, ``v13``), the latest ``core_clk`` arrival is
+       901.4 ps and the skew 203.4 ps at SS, and the crossing registers
+       spread -99.4 to 86.4 ps (open).
    * - DR-18
      - Single feed points at 50 um bumps gave about 2.7% drop at 1.6 W/mm2,
        and this block runs at more than that.
@@ -169,7 +174,8 @@ First review
      - The grid is fed over the strap segments under each 16 um pad, the M8
        pitch of each net over a macro is at most 8 um, and strap widths are set
        from the workload's power.
-     - ``signoff`` static IR check at the first full pass
+     - ``signoff`` static IR check at the first full pass (run 010, ``v13``):
+       VDD passes, VSS drops 3.09% against 3% (open)
    * - DR-19
      - The shipped fakeram models OR each write into the old word, so a reused
        slot held the OR of two tags' data.

@@ -994,9 +994,13 @@ and the review table names the run that covers each one.
 
 Each own check has a fault target that shows it failing on a bad input. The
 protocol models, the bench, mutants and coverage have been run as the README
-gives. The full sign-off has not been run: the flow stopped in the pin access
-of global routing in run 007; in run 008, with upright macros, global routing
-passed without overflow once each bank faced its own column of logic; in run
-009 the first round of detailed routing left 53,647 violations, and the
-rounds after it could not end within a working session. The own physical
-checks have run on the clock-tree databases of runs 007 and 008 only.
+gives. The full sign-off ran once, in run 010, on a block whose detailed
+routing had run one round only (``v13``): it failed on routing, DRC, LVS,
+slack, slew and the drop on VSS, and on four header bits in the comparison
+with the RTL (run 010 lists every item). Earlier, the flow stopped in the
+pin access of global routing in run 007; in run 008, with upright macros,
+global routing passed without overflow once each bank faced its own column
+of logic; in run 009 the first round of detailed routing left 53,647
+violations. The own physical checks, the scan shift and four-state
+simulations and the hand-off views have run on the final database of run
+010; the four-state simulation fails there on ``scan_out[1]``.

@@ -92,3 +92,13 @@ is not yet repaired. Area is the standard cells without taps.
      - 0, 30.4% used (``v10``); 0, 30.0% used (``v11``)
      - 53,647 violations after the first round (``v8``), not finished
      - not measured
+   * - :doc:`010 <010-first-full-pass>`
+     - detailed routing (one round), GDS and the whole ``signoff`` run
+       (``v13``)
+     - -236.7 (``signoff``, func, SS)
+     - -183,100 (``signoff``, all clocks, func, SS)
+     - -115.0 (``signoff``, FF)
+     - 0, 30.4% used (``v13``); ``v12`` stopped with overflow
+     - 54,231 violations after the first round; ``signoff`` routing 36,222
+       markers, 2,871 shorts in LVS
+     - 19,024 in the final database

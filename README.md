@@ -10,14 +10,15 @@ block is a flat strip with seven SRAM macros between the host-side controller
 
 ![Cells of run 008 (v8, the present floorplan) after placement](runs/008-placement-v8.png)
 
-The block is **not signed off**. It has been carried through placement, a
-balanced clock tree with setup and hold repair, and the flow's global routing
-without overflow (runs 008 and 009). Timed with global-route parasitics it
-misses setup by 273.4 ps and hold by 140.2 ps (`v10`, run 009), because the
-tree was balanced on the placement estimate. Detailed routing was started for
-the first time in run 009: its first round took about 90 minutes and left
-53,647 violations, and the following rounds could not end within a working
-session. No routed database, GDS or full sign-off run exists yet.
+The block is **not signed off**. Run 010 took it for the first time through
+detailed routing, filler, the final views and GDS (`v13`), and ran the whole
+`signoff` command on the result in modes `func` and `shift` at SS, TT and FF:
+SIGNOFF FAIL, with the failures listed in `signoff/pending` and in run 010.
+Detailed routing ran its first round only (65 minutes on 14 threads) and left
+54,231 violations, spread evenly along the strip, so the routed block has
+shorts and spacing errors; setup misses by 236.7 ps at SS and hold by 115.0 ps
+at FF, because the clock tree (about 900 ps of insertion, over 200 ps of skew)
+was balanced on placement delays.
 
 The RTL is frozen at commit 2729918, with a die of 424.44 x 107.73 um and a core
 of 422.28 x 105.57 um (see the floorplan section of the specification). A later
@@ -32,20 +33,20 @@ RTL change needs a reason from a report, a review or a failing test.
 | completion header at the pins to its first beat in the buffer | at most 5 core cycles | 5 cycles | `make latency`, 2729918 |
 | mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30) and 100% (20 of 20) | `signoff --only mutants`, eaf5b4b |
 | RTL coverage, in CI | 90% of lines and branches | 99.6% and 99.1% | `signoff --only coverage`, 26b486c |
-| size | about 50,000 cells (estimate) | 106,550 instances synthesized, 131,970 cells after the tree and hold repair | runs 003, 008 (`v8`) |
-| utilization at the floorplan and aspect | 54%, 4:1 | 52.9%, 4.00 | `make check-physical`, run 008 (`v8`) |
-| SLVT share of cells | at most 25% | 11.7% after the tree and hold repair | `make check-physical`, run 008 (`v8`) |
-| scan chains of at most 1,000 flops, 16 chains | 1,000 | 1,432 (open) | run 008, c2c74b9 |
-| insertion delay, slow corner | at most 350 ps | 703.6 ps (flow estimate, clock wires on M5, `v9`), 862.6 ps (own check, the platform's clock wire figure, `v8`) (open) | run 008, 4d60987 |
-| skew within a domain, slow corner | at most 80 ps | `core_clk` 96.0 ps, `half_clk` 54.8 ps (flow estimate, `v9`); 149.6 and 121.6 ps (own check, `v8`) (open) | run 008, 4d60987 |
-| skew between the domains at crossing registers | at most 80 ps | -77.0 to 70.6 ps at SS (own check after the tree, `v8`; not yet on a routed database) | run 008, 4d60987 |
+| size | about 50,000 cells (estimate) | 106,550 instances synthesized, 134,251 standard cells in the final database (fill, taps and macros aside) | runs 003, 010 (`v13`) |
+| utilization at the floorplan and aspect | 54%, 4:1 | 52.9%, 4.00 | `make check-physical`, run 010 (`v13`) |
+| SLVT share of cells | at most 25% | 11.9% in the final database | `make check-physical`, run 010 (`v13`) |
+| scan chains of at most 1,000 flops, 16 chains | 1,000 | 1,432 (open); the shift simulation passes on all 16 chains of the tree's netlist | runs 008 to 010 |
+| insertion delay, slow corner | at most 350 ps | `core_clk` 901.4 ps, `half_clk` 810.0 ps, `scan_clk` 885.3 ps (own check, routed and extracted) (open) | run 010 (`v13`) |
+| skew within a domain, slow corner | at most 80 ps | `core_clk` 203.4 ps, `half_clk` 119.8 ps, `scan_clk` 195.6 ps (own check, routed and extracted) (open) | run 010 (`v13`) |
+| skew between the domains at crossing registers | at most 80 ps | -99.4 to 86.4 ps at SS over 3,008 pairs (own check, routed and extracted) (open) | run 010 (`v13`) |
 | setup after the tree, slow corner | 0 ps at sign-off | -24.2 ps on register paths (`core_clk`), -36.2 ps (`half_clk`), -53.2 ps from `scan_in` in the flow's constraints (`v8`) | run 008, 4d60987 |
 | hold after the tree | 0 ps at sign-off | flow: -22.4 ps on 26 endpoints after repair; own check: -76.6 ps on 1,344 endpoints (FF, func) (`v8`) | run 008, 4d60987 |
-| hold buffers and delay cells | under 10% of cell area | 9.76% (1,830.4 of 18,748.4 um2) | `make check-physical`, run 008 (`v8`) |
+| hold buffers and delay cells | under 10% of cell area | 9.68% (1,842.0 of 19,024.1 um2) | `make check-physical`, run 010 (`v13`) |
 | global routing overflow | none | 0 with each bank facing its own column of logic, 30.1% of the resources used (`v8`, after hold repair); 763 at best and not removed with the first bank pairs (`v6`) | run 008, 4d60987 |
 | setup and hold with global-route parasitics | 0 ps at sign-off | setup -273.4 ps on 2,983 endpoints, hold -140.2 ps on 1,679 endpoints (`core_clk`, slow and fast) with wide clock gates copied (`v10`); -310.6 and -199.9 ps without (`v8`) | `make grt-timing`, runs 008 and 009, 3d9b979 |
-| detailed routing | no violation | 53,647 violations after the first round (`v8`); not finished | run 009 |
-| setup and hold at sign-off in both modes, slew, DRC, LVS, IR, power | `signoff` | not run: no routed database | |
+| detailed routing | no violation | 54,231 violations after the first round, the only one run (`v13`); 53,647 (`v8`) | runs 009, 010 |
+| setup and hold at sign-off in both modes, slew, DRC, LVS, IR, power | `signoff` | SIGNOFF FAIL: setup -236.7 ps (SS), hold -115.0 ps (FF), 530 slew misses, DRC and LVS fail on routing errors, VSS drop 3.09%; power passes | run 010 (`v13`) |
 
 ## Status
 
@@ -53,50 +54,43 @@ Closed: the full-size RTL (64 tags, seven macros) passes its five bench runs
 under `signoff`, with coverage and mutants above their bars, and coverage runs
 in CI. The protocol models pass with their seeded faults caught. Every macro
 stands upright with its pins facing its logic, and the router reaches all of
-them (DR-20). Scan chains visit one clock group after the other, which took the
-failing hold endpoints before repair from about 30,000 to about 6,000 at the
-fast corner; a shift simulation passes through all 16 chains of the placed
-netlist, and the four-state reset simulation passes. Hold repair after the tree
-now finishes (about 30 minutes and 15,500 buffers; the own check counts hold
-buffers and delay cells at 9.8% of the cell area). The own
-physical checks, the hand-off views and `make signoff` are written, each check
-with a fault target that has been seen to fail.
+them (DR-20). In the whole `signoff` run of run 010 on the routed block these
+checks passed: lock, design, bench, coverage, mutants, gatesim (synthesized
+and final netlist), size, equiv, structure, crossings, placement, grid, macros,
+power, corners and parasitics. A shift simulation passes through all 16 chains
+of the final netlist. The hand-off views of `v13` were written and read back
+(`make handoff`, `make handoff-check`: HANDOFF CHECK PASS). The own physical
+checks, the hand-off views and `make signoff` are written, each check with a
+fault target that has been seen to fail.
 
-Open, each with its figure in `signoff/pending` where a check measures it:
+Open, each with its figure in `signoff/pending` where a check measures it
+(run 010, `v13`, unless another run is named):
 
+- Detailed routing runs one round only (65 minutes on 14 threads) and leaves
+  54,231 violations spread along the strip, about 3,300 of them at the via
+  stacks of the M9 straps; `routing`, `drc` and `lvs` fail on them (36,222
+  markers, 17 of 20 deck rule groups, 2,871 shorts). Deeper derating of M2
+  and M3 at global routing did not converge (`v12`).
+- The clock tree was balanced on placement delays: routed, insertion is
+  901.4 ps (`core_clk`) and skew 203.4 ps at SS against 350 and 80 ps, and
+  the skew between the domains at crossing registers spans -99.4 to 86.4 ps.
+  Setup misses by 236.7 ps at SS and hold by 115.0 ps at FF (`slack`); the
+  hold ECO stage (`make eco`) has not been run. The balance on global-route
+  delays stopped in the timer with ORD-2018 (run 009).
+- Slew misses on 530 pins at SS, most on the SE and ENA pins of the clock gate
+  copies, whose nets are not buffered again (`electrical`); the static drop on
+  VSS is 3.09% against 3% (`ir`).
+- `rtl` fails on four header tag bits in cycle 0: the RTL stores 8-bit tags
+  whose top bits are only ever 0 and have no reset, which synthesis drops. The
+  cure is an RTL change with a new synthesis and layout.
+- The four-state reset simulation of the final netlist leaves `scan_out[1]`
+  unknown after reset in functional mode (DR-12): its chain ends on a flop
+  without reset.
 - The cell count is about twice the estimate, and with 21,925 scan flops the 16
   chains cannot stay within 1,000 flops each.
-- Insertion delay is about twice the limit, and skew within each domain is
-  over 80 ps (own check after the tree, run 008). Skew between the domains at
-  crossing registers is within 80 ps there, not yet on a routed database.
-- Global routing overflowed horizontally over the first bank pair (run 008,
-  `v6`). The banks now face their halves across a column of logic each, which
-  took setup at placement from -150 to -35 ps and routes globally without
-  overflow, hold buffers included (`v8`).
-- Setup after the tree is -24.2 ps on register paths and -36.2 ps in
-  `half_clk` (slow corner, `v8`), and the own check finds hold misses at the
-  fast corner after repair that the flow's estimate does not show (its clock
-  wires are estimated on M5, the check's with the platform's figure).
-- At global routing (`v8`) setup was -310.6 ps on 3,579 endpoints and hold
-  -199.9 ps on 1,270 endpoints (`core_clk`), with clock leaf delays of up to
-  237 ps behind a clock gate whose registers lie 140 um apart. A copy of each
-  wide gate for every 45 um of its registers (`v10`, run 009) gave -273.4 and
-  -140.2 ps; moving the gates to their registers and routing clocks on M5 to
-  M7 as well (`v11`) gave -328.3 and -242.2 ps and was taken back. With
-  global-route parasitics the balance groups' means spread 236 ps, while nine
-  groups in ten spread 7 ps or less inside (`make grt-groups`, `v10`), so the
-  tree has to be balanced on global-route delays before detailed routing.
-- Detailed routing of `v8` (run 009) left 53,647 violations after its first
-  round of about 90 minutes, and its second round would have taken over two
-  hours; the cause of the violations is to be found before it is run again.
-- GDS, the hand-off views of a routed block, the full `signoff` run in modes
-  `func` and `shift` at SS, TT and FF, the scan and four-state simulations of
-  the final netlist, and the hold ECO stage (`make eco`, written, never run)
-  have not been run.
-- The own check of hold by class times only 5,817 of 21,925 scan inputs in
+- The own check of hold by class times only 5,818 of 21,925 scan inputs in
   shift mode, because OpenSTA passes no rising edge through a clock gate whose
-  SE is held at 1 by case analysis. The notes of `signoff` for ASAP7 say that
-  it times those registers; that has not been run here.
+  SE is held at 1 by case analysis.
 - The two reordered quarantine cases from the model were not seen to fail on a
   faulty RTL copy, and three mutants survive.
 
