@@ -14,6 +14,15 @@
 # (1,559 um2), and left -15.6 ps at the fast corner on 7 endpoints.
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
+
+# repair slew and capacitance
+# The gate copies join their gate's enable and scan-enable nets, which the
+# repair at placement had buffered for the gate alone. In run 010 sign-off
+# found 530 pins over the slew limit at SS, most of them the copies' SE and
+# ENA pins (0.94 ns against 0.32 ns). Clock nets are left to the tree.
+puts "cts repair: before design repair [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+repair_design
+puts "cts repair: after design repair [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 set ::env(TNS_END_PERCENT) 30
 set ::env(SKIP_LAST_GASP) 1
 repair_timing_helper -setup
