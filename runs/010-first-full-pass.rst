@@ -23,6 +23,12 @@ synthesis of run 007).
        platform's 25% elsewhere, nets renamed); one detailed-route round on
        14 threads (flow/route.mk, mk/flow.mk); the flow's final steps and GDS
      - the first routed database and GDS
+   * - ``v14``
+     - ``make cts-restart`` from ``v10``'s balanced tree with repair_design
+       added ahead of timing repair (flow/cts_finish.tcl, 858b0d7)
+     - a check of that step only: 28 slew violations in the placement
+       estimate before it, 10 after; the run was still in timing repair
+       when the session landed
 
 ``v13``'s global route was run by hand with the hook of the committed form
 (the inner ``grt-run`` target, its hook file given on the command line) and
@@ -62,8 +68,10 @@ because its netlist is the final one but for filler. They found:
   whose top two bits are only ever written with 0, and it has no reset on
   them; synthesis removed the stored constant bits, while the check starts
   the RTL's registers at random values. The check's list of undecided
-  registers (``points.txt``) names the same kind in ``u_htx.message_data``
-  and ``u_reasm.fabric_rest[3]``, ``host_rest[3]``. The cure is an RTL
+  registers (``points.txt``, 111 in the run on ``v13``) names the same kind
+  elsewhere: 96 bits of ``u_htx.message_data``, two each of
+  ``u_htx.skid_tag`` and ``read_tag``, ``u_htx.message_dwords``,
+  ``u_reasm.fabric_rest[3]`` and ``host_rest[3]``. The cure is an RTL
   change (tags held in 6 bits, constant bits not stored), which needs a new
   synthesis and layout; it is open.
 - gatesim passed on the synthesized and the global-route netlist of
@@ -196,10 +204,43 @@ at 08:31):
    * - routing
      - fail, four of 41 items
      - the router's checker, run afresh, finds 36,222 markers (15,861
-       end-of-line keep-out on M2, 4,637 shorts on M2, 1,407 on M3)
+       end-of-line keep-out on M2, 4,637 shorts on M2, 1,407 on M3); the
+       trace of the wires finds 5,864 shorts
+   * - rtl
+     - fail, six of seven items
+     - four header tag bits in cycle 0, see above
+   * - exceptions, constrained, sdc
+     - pass
+     - three, 19 and 22 items; the audit of the constraints behind them
+       took about 2 hours 10 minutes at SS in each mode
+   * - clocks
+     - fail, eight of 13 items
+     - port skew: 42 of 730 ``core_clk`` port registers up to 89.9 ps from
+       the mean arrival at SS against 47.1 ps (``u_hrx/port_data[53]``);
+       clock slew up to 206.9 ps at TT against 60 ps on 52 register clock
+       pins
+   * - goals
+     - pass
+     - put throughput 210.1 Gb/s at 64 tags
+   * - levels, faults
+     - not applicable
+     - no hardened block; no project fault listed
+   * - record
+     - error
+     - ``runs/signoff.csv`` has no row; it is written by a run with
+       ``--record``, which was not repeated in this session
 
-The remaining checks (clocks, sdc, constrained, exceptions and the
-project checks that read the run's figures) are given below as they ended.
+The verdict::
+
+   SIGNOFF FAIL rma_engine (not signed off): 20 passed; failed: rtl, routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run took 2 hours 11 minutes on 8 jobs. Its figures include power 89.3 mW
+on the workload, 1.08 m of signal wire and 92,102 timed endpoints. Two more
+items came from the report: the ``scan_clk`` port meets the clock muxes
+with no buffer (electrical, port_buffers), and 3,847 of the deck's V6
+spacing errors (with V4 and V5) lie in the via stacks from the rails to
+the M9 straps, whose cuts stand closer than the deck allows. Every failing
+item now has a row in ``signoff/pending`` with its figure.
 
 Own checks on the final database
 --------------------------------
@@ -275,13 +316,28 @@ Failures by class
    * - four-state
      - ``scan_out[1]`` unknown after reset
      - chain 1 ends on a flop without reset
+   * - clocks
+     - port skew 89.9 ps against 47.1 ps; clock slew 206.9 ps at TT
+     - the tree's skew; slow leaf nets
+   * - DRC in the grid
+     - 3,847 V6 spacing errors, with V4 and V5
+     - via stacks from the rails to M9 with the default cut pitch
+   * - port buffer
+     - ``scan_clk`` unbuffered
+     - the flow buffers no clock input under case analysis
+   * - record
+     - no row in ``runs/signoff.csv``
+     - no run with ``--record`` yet
 
 Next pass
 ---------
 
 Start detailed routing first in a session, with enough rounds to converge,
-or split it into stages that continue from a saved database; buffer the gate
-copies' enable and scan-enable nets in the trunk step; balance the tree on
+or split it into stages that continue from a saved database; judge the
+repair of the gate copies' enable and scan-enable nets (repair_design after
+the tree, ``v14``) on a routed block; balance the tree on
 global-route delays (the trial stops with ORD-2018); run the hold ECO stage;
 make the RTL change for the tag bits with its new synthesis and layout; end
-chain 1 on a reset flop; widen the VSS feed.
+chain 1 on a reset flop; widen the VSS feed; give the grid's via stacks a
+cut pitch that the deck accepts; buffer the ``scan_clk`` port; run
+``signoff`` once with ``--record``.

@@ -12,8 +12,9 @@ block is a flat strip with seven SRAM macros between the host-side controller
 
 The block is **not signed off**. Run 010 took it for the first time through
 detailed routing, filler, the final views and GDS (`v13`), and ran the whole
-`signoff` command on the result in modes `func` and `shift` at SS, TT and FF:
-SIGNOFF FAIL, with the failures listed in `signoff/pending` and in run 010.
+`signoff` command on the result in modes `func` and `shift` at SS, TT and FF
+(2 hours 11 minutes): SIGNOFF FAIL, 20 checks passed and 9 failed; every
+failing item is now listed in `signoff/pending` with its figure, and in run 010.
 Detailed routing ran its first round only (65 minutes on 14 threads) and left
 54,231 violations, spread evenly along the strip, so the routed block has
 shorts and spacing errors; setup misses by 236.7 ps at SS and hold by 115.0 ps
@@ -46,7 +47,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | global routing overflow | none | 0 with each bank facing its own column of logic, 30.1% of the resources used (`v8`, after hold repair); 763 at best and not removed with the first bank pairs (`v6`) | run 008, 4d60987 |
 | setup and hold with global-route parasitics | 0 ps at sign-off | setup -273.4 ps on 2,983 endpoints, hold -140.2 ps on 1,679 endpoints (`core_clk`, slow and fast) with wide clock gates copied (`v10`); -310.6 and -199.9 ps without (`v8`) | `make grt-timing`, runs 008 and 009, 3d9b979 |
 | detailed routing | no violation | 54,231 violations after the first round, the only one run (`v13`); 53,647 (`v8`) | runs 009, 010 |
-| setup and hold at sign-off in both modes, slew, DRC, LVS, IR, power | `signoff` | SIGNOFF FAIL: setup -236.7 ps (SS), hold -115.0 ps (FF), 530 slew misses, DRC and LVS fail on routing errors, VSS drop 3.09%; power passes | run 010 (`v13`) |
+| setup and hold at sign-off in both modes, slew, DRC, LVS, IR, power | `signoff` | SIGNOFF FAIL (20 passed, 9 failed): setup -236.7 ps (SS), hold -115.0 ps (FF), 530 slew misses, DRC and LVS fail on routing errors and grid vias, VSS drop 3.09%; power 89.3 mW, passes | run 010 (`v13`) |
 
 ## Status
 
@@ -57,7 +58,7 @@ stands upright with its pins facing its logic, and the router reaches all of
 them (DR-20). In the whole `signoff` run of run 010 on the routed block these
 checks passed: lock, design, bench, coverage, mutants, gatesim (synthesized
 and final netlist), size, equiv, structure, crossings, placement, grid, macros,
-power, corners and parasitics. A shift simulation passes through all 16 chains
+power, corners, parasitics, sdc, constrained, exceptions and goals. A shift simulation passes through all 16 chains
 of the final netlist. The hand-off views of `v13` were written and read back
 (`make handoff`, `make handoff-check`: HANDOFF CHECK PASS). The own physical
 checks, the hand-off views and `make signoff` are written, each check with a
@@ -78,8 +79,13 @@ Open, each with its figure in `signoff/pending` where a check measures it
   hold ECO stage (`make eco`) has not been run. The balance on global-route
   delays stopped in the timer with ORD-2018 (run 009).
 - Slew misses on 530 pins at SS, most on the SE and ENA pins of the clock gate
-  copies, whose nets are not buffered again (`electrical`); the static drop on
-  VSS is 3.09% against 3% (`ir`).
+  copies, whose nets were not buffered again (`electrical`); repair_design now
+  runs after the tree, not yet through routing (`v14`). The static drop on VSS
+  is 3.09% against 3% (`ir`).
+- `clocks` fails on port skew (42 port registers up to 89.9 ps from the mean
+  against 47.1 ps) and on clock slew at 52 pins; the `scan_clk` port has no
+  buffer; the grid's via stacks to M9 break the deck's V4 to V6 spacing
+  (3,847 errors on V6); `record` has no row in `runs/signoff.csv` yet.
 - `rtl` fails on four header tag bits in cycle 0: the RTL stores 8-bit tags
   whose top bits are only ever 0 and have no reset, which synthesis drops. The
   cure is an RTL change with a new synthesis and layout.
