@@ -27,8 +27,8 @@ synthesis of run 007).
      - ``make cts-restart`` from ``v10``'s balanced tree with repair_design
        added ahead of timing repair (flow/cts_finish.tcl, 858b0d7)
      - a check of that step only: 28 slew violations in the placement
-       estimate before it, 10 after; the run was still in timing repair
-       when the session landed
+       estimate before it, 10 after; the run was stopped in timing repair
+       before the session landed
 
 ``v13``'s global route was run by hand with the hook of the committed form
 (the inner ``grt-run`` target, its hook file given on the command line) and
