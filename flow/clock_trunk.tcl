@@ -7,6 +7,16 @@ set block [ord::get_db_block]
 # trees run on M5, which has 19.
 set_wire_rc -clock -layer M5
 
+# buffer the scan clock port
+# scan_clk meets both clock muxes straight from its pin, which sign-off
+# reports as a port with no buffer (run 010). One buffer beside the pin
+# feeds both.
+set scan_port [$block findBTerm scan_clk]
+set scan_pin_box [[lindex [$scan_port getBPins] 0] getBBox]
+insert_buffer -net [get_nets scan_clk] -buffer_cell BUFx4_ASAP7_75t_L \
+  -location [list [expr {[$scan_pin_box xCenter] / 1000.0}] [expr {[$scan_pin_box yCenter] / 1000.0}]] \
+  -buffer_name scan_clk_port_buffer -net_name scan_clk_port
+
 # find roots
 set roots [dict create \
   core_clk [get_nets -of_objects [get_pins u_core_clock_mux/u_clock_select/Y]] \
@@ -110,7 +120,7 @@ foreach gate $gates {
         [$copy findITerm $pin] connect $feed
       }
     }
-    set copy_net [odb::dbNet_create $block $name]
+    set copy_net [odb::dbNet_create $block ${name}_clock]
     $copy_net setSigType CLOCK
     [$copy findITerm GCLK] connect $copy_net
     foreach sink $stretch {

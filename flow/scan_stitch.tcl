@@ -79,6 +79,13 @@ proc has_reset {inst} {
   return 0
 }
 
+proc end_candidate {inst pattern} {
+  if {![string match $pattern [$inst getName]]} {
+    return 0
+  }
+  return [expr {[regexp {\$_SDFF} [$inst getName]] && [has_reset $inst]}]
+}
+
 # find clock groups
 # A register's group is the clock gate that drives its clock pin, or for
 # an ungated register the quarter of the core's width that holds it.
@@ -177,51 +184,57 @@ dict for {clock indices} $chains_of {
   # A chain that ends on a flop without reset leaves its scan_out unknown
   # after reset in functional mode (DR-12). Synthesis also infers a
   # synchronous reset from a data term, so an end flop must have a reset
-  # synchronizer's output within four gates of its D pin as well. Each
-  # chain ends on its own such flop nearest its end, or on one taken from
-  # another chain of the same tree.
+  # synchronizer's output within four gates of its D pin as well. A reset
+  # alone was not enough in run 010: chain 1 ended on a tag's age counter,
+  # which the gate netlist's next-state logic turns unknown one cycle after
+  # reset. The queue and vector registers hold their reset value until the
+  # bus writes them, so a chain ends on one of those where the tree has
+  # any, nearest its end or taken from another chain, and else on any
+  # reset flop.
   set ends {}
-  foreach index $indices {
-    set order [dict get $chains $index]
-    set found -1
-    for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
-      set inst [lindex $order $i]
-      if {[regexp {\$_SDFF} [$inst getName]] && [has_reset $inst]} {
-        set found $i
-        break
+  foreach pattern {u_csr/g_[vq]* *} {
+    foreach index $indices {
+      set order [dict get $chains $index]
+      if {[lsearch -exact $ends [lindex $order end]] >= 0} {
+        continue
       }
-    }
-    if {$found >= 0} {
-      dict set chains $index [concat [lreplace $order $found $found] [list $inst]]
-      lappend ends $inst
-    }
-  }
-  foreach index $indices {
-    set order [dict get $chains $index]
-    if {[lsearch -exact $ends [lindex $order end]] >= 0} {
-      continue
-    }
-    set taken 0
-    foreach other $indices {
-      set others [dict get $chains $other]
-      for {set i [expr {[llength $others] - 2}]} {$i >= 0} {incr i -1} {
-        set inst [lindex $others $i]
-        if {[regexp {\$_SDFF} [$inst getName]] && [has_reset $inst]} {
-          dict set chains $other [lreplace $others $i $i]
-          dict set chains $index [concat $order [list $inst]]
-          lappend ends $inst
-          set taken 1
+      set found -1
+      for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+        set inst [lindex $order $i]
+        if {[end_candidate $inst $pattern]} {
+          set found $i
           break
         }
       }
-      if {$taken} {
-        break
+      if {$found >= 0} {
+        dict set chains $index [concat [lreplace $order $found $found] [list $inst]]
+        lappend ends $inst
+        continue
+      }
+      set taken 0
+      foreach other $indices {
+        set others [dict get $chains $other]
+        for {set i [expr {[llength $others] - 2}]} {$i >= 0} {incr i -1} {
+          set inst [lindex $others $i]
+          if {[end_candidate $inst $pattern]} {
+            dict set chains $other [lreplace $others $i $i]
+            dict set chains $index [concat $order [list $inst]]
+            lappend ends $inst
+            set taken 1
+            break
+          }
+        }
+        if {$taken} {
+          puts "scan stitch: chain $index ends on [$inst getName] from chain $other"
+          break
+        }
       }
     }
-    if {!$taken} {
+  }
+  foreach index $indices {
+    if {[lsearch -exact $ends [lindex [dict get $chains $index] end]] < 0} {
       error "scan stitch: no flop with a reset is left to end chain $index"
     }
-    puts "scan stitch: chain $index ends on [[lindex [dict get $chains $index] end] getName] from another chain"
   }
 }
 

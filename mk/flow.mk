@@ -29,9 +29,9 @@ SYNTH_INPUTS = $(sort $(wildcard rtl/*.v)) constraints/flow.sdc flow/config.mk f
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/check_place.tcl
 CTS_INPUTS = flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/cts_finish.tcl constraints/flow.sdc
-GRT_INPUTS = flow/route.mk flow/grt_pre.tcl
-ROUTE_INPUTS = flow/route.mk
-FINAL_INPUTS = flow/route.mk flow/final_report_pre.tcl
+GRT_INPUTS = flow/route.mk flow/grt_pre.tcl flow/grt_repair.tcl
+ROUTE_INPUTS = flow/route.mk flow/drt.mk
+FINAL_INPUTS = flow/route.mk flow/drt.mk flow/final_report_pre.tcl
 
 synth:
 	@mkdir -p $(FLOW_WORK)
@@ -115,8 +115,9 @@ grt-run:
 	$(ORFS) do-5_1_grt
 
 # Detailed routing runs on a thread count of its own, fixed so that a run
-# repeats exactly; at 14 threads its first round needs about 40 GB.
-ROUTE_CORES = 14
+# repeats exactly; it needs about 40 GB (run 010, 14 threads). 12 threads
+# leave three cores to a flow stage of another variant beside it.
+ROUTE_CORES = 12
 route: grt
 	$(STAGE) route $(FLOW_KEYS) $(FLOW_RESULTS)/5_route.odb grt $(ROUTE_INPUTS) -- \
 	  $(MAKE) --no-print-directory route-run FLOW_CORES=$(ROUTE_CORES)
@@ -141,7 +142,7 @@ final-run:
 # the ECO runs again only when OLD's final views or the ECO's inputs
 # change.
 ECO_HOLD_MARGIN ?= 5
-ECO_INPUTS = flow/eco.tcl constraints/flow.sdc flow/route.mk flow/final_report_pre.tcl
+ECO_INPUTS = flow/eco.tcl constraints/flow.sdc flow/route.mk flow/drt.mk flow/final_report_pre.tcl
 ECO_SOURCE = $(FLOW_WORK)/results/asap7/rma_engine/$(ECO_FROM)
 .PHONY: eco eco-run
 eco:

@@ -159,12 +159,12 @@ module rma_engine #(
     wire         hrd_ready;
     wire [47:0]  hrd_addr;
     wire [8:0]   hrd_len;
-    wire [7:0]   hrd_tag;
+    wire [5:0]   hrd_tag;
     wire         frd_valid;
     wire         frd_ready;
     wire [47:0]  frd_addr;
     wire [8:0]   frd_len;
-    wire [7:0]   frd_tag;
+    wire [5:0]   frd_tag;
 
     // Fabric completions
     wire         fcpl_valid;

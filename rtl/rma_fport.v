@@ -33,7 +33,7 @@ module rma_fport (
     output         frd_ready,
     input  [47:0]  frd_addr,
     input  [8:0]   frd_len,
-    input  [7:0]   frd_tag,
+    input  [5:0]   frd_tag,
 
     // fabric completions
     output         fcpl_valid,
@@ -431,7 +431,7 @@ module rma_fport (
 
     // Request gearbox, core side
     reg         request_ready;
-    wire [137:0] request_words;
+    wire [133:0] request_words;
 
     assign frd_ready = request_ready;
 
@@ -463,7 +463,7 @@ module rma_fport (
             reg [47:2] address;
             reg [6:0]  dwords;
             reg [7:0]  byte_enables;
-            reg [7:0]  tag;
+            reg [5:0]  tag;
 
             rma_clock_gate u_gate (
                 .clk       (clk),
@@ -481,7 +481,7 @@ module rma_fport (
                 tag <= frd_tag;
             end
 
-            assign request_words[69*entry +: 69] = {tag, byte_enables, dwords, address};
+            assign request_words[67*entry +: 67] = {tag, byte_enables, dwords, address};
         end
     endgenerate
 
@@ -705,7 +705,7 @@ module rma_fport (
     // Transmit heads, half side
     wire [1:0]   request_used = request_write - request_read;
     wire         request_available = request_used != 2'd0;
-    wire [68:0]  request_head = request_read[0] ? request_words[137:69] : request_words[68:0];
+    wire [66:0]  request_head = request_read[0] ? request_words[133:67] : request_words[66:0];
 
     wire [1:0]   put_used = slots_used(put_write, put_read);
     wire         put_available = put_used != 2'd0;
@@ -739,7 +739,7 @@ module rma_fport (
     reg [47:2]  out_address;
     reg [6:0]   out_dwords;
     reg [7:0]   out_byte_enables;
-    reg [7:0]   out_tag;
+    reg [5:0]   out_tag;
     reg [511:0] out_data;
     wire        out_clock;
 
@@ -887,13 +887,13 @@ module rma_fport (
             out_address <= request_head[45:0];
             out_dwords <= request_head[52:46];
             out_byte_enables <= request_head[60:53];
-            out_tag <= request_head[68:61];
+            out_tag <= request_head[66:61];
         end else begin
             out_write_kind <= 1'b1;
             out_address <= put_head_fields[45:0];
             out_dwords <= put_head_fields[52:46];
             out_byte_enables <= put_head_fields[60:53];
-            out_tag <= 8'd0;
+            out_tag <= 6'd0;
         end
     end
 
@@ -903,7 +903,7 @@ module rma_fport (
     assign ftx_eop = out_eop;
     assign ftx_abort = out_abort;
     assign ftx_data = out_data;
-    assign ftx_hdr = {16'd0, out_address, 2'b00, 24'd0, out_tag, 2'b00,
+    assign ftx_hdr = {16'd0, out_address, 2'b00, 24'd0, 2'b00, out_tag, 2'b00,
                       out_byte_enables, 4'd0, 3'd0, out_dwords,
                       1'b0, out_write_kind, 1'b1, 5'd0};
 

@@ -23,7 +23,7 @@ module rma_htx (
     output         hrd_ready,
     input  [47:0]  hrd_addr,
     input  [8:0]   hrd_len,
-    input  [7:0]   hrd_tag,
+    input  [5:0]   hrd_tag,
 
     // get data writes and markers
     input          hwr_valid,
@@ -185,7 +185,7 @@ module rma_htx (
     reg [47:2] read_address;
     reg [6:0]  read_dwords;
     reg [7:0]  read_byte_enables;
-    reg [7:0]  read_tag;
+    reg [5:0]  read_tag;
     wire       read_pop;
     wire       read_clock;
 
@@ -430,7 +430,7 @@ module rma_htx (
     wire [47:2]  beat_address = pick_read ? read_address : (message_first ? message_address : head_address);
     wire [6:0]   beat_dwords = pick_read ? read_dwords : (message_first ? {4'd0, message_dwords} : head_dwords);
     wire [7:0]   beat_byte_enables = pick_read ? read_byte_enables : (message_first ? message_byte_enables : head_byte_enables);
-    wire [7:0]   beat_tag = pick_read ? read_tag : 8'd0;
+    wire [5:0]   beat_tag = pick_read ? read_tag : 6'd0;
     wire [255:0] beat_data = {head_data[255:128], (message_first & ~in_write) ? message_data : head_data[127:0]};
     wire         beat_sop = push_write ? head_sop : 1'b1;
     wire         beat_eop = push_write ? head_eop : 1'b1;
@@ -445,7 +445,7 @@ module rma_htx (
     reg [47:2]  skid_address;
     reg [6:0]   skid_dwords;
     reg [7:0]   skid_byte_enables;
-    reg [7:0]   skid_tag;
+    reg [5:0]   skid_tag;
     reg [255:0] skid_data;
     reg         skid_sop;
     reg         skid_eop;
@@ -464,7 +464,7 @@ module rma_htx (
     reg [47:2]  out_address;
     reg [6:0]   out_dwords;
     reg [7:0]   out_byte_enables;
-    reg [7:0]   out_tag;
+    reg [5:0]   out_tag;
     reg [255:0] out_data;
     wire        skid_clock;
     wire        out_clock;
@@ -607,7 +607,7 @@ module rma_htx (
     assign htx_eop = out_eop;
     assign htx_abort = out_abort;
     assign htx_data = out_data;
-    assign htx_hdr = {16'd0, out_address, 2'b00, 24'd0, out_tag, 2'b00,
+    assign htx_hdr = {16'd0, out_address, 2'b00, 24'd0, 2'b00, out_tag, 2'b00,
                       out_byte_enables, 4'd0, 3'd0, out_dwords,
                       1'b0, out_write_kind, 1'b1, 5'd0};
 

@@ -35,13 +35,13 @@ module rma_tag #(
     input          hrd_ready,
     output [47:0]  hrd_addr,
     output [8:0]   hrd_len,
-    output [7:0]   hrd_tag,
+    output [5:0]   hrd_tag,
 
     output         frd_valid,
     input          frd_ready,
     output [47:0]  frd_addr,
     output [8:0]   frd_len,
-    output [7:0]   frd_tag,
+    output [5:0]   frd_tag,
 
     output reg     grant_valid,
     output reg [7:0] grant_tag,
@@ -226,7 +226,7 @@ module rma_tag #(
     assign hrd_valid = put_count != 2'd0;
     assign hrd_addr  = put_head[47:0];
     assign hrd_len   = put_head[56:48];
-    assign hrd_tag   = {2'b00, put_head[62:57]};
+    assign hrd_tag   = put_head[62:57];
 
     // Fabric read requests
     reg         fabric_down_seen;
@@ -284,7 +284,7 @@ module rma_tag #(
     assign frd_valid = (get_count != 2'd0) & ~fabric_down;
     assign frd_addr  = get_head[47:0];
     assign frd_len   = get_head[56:48];
-    assign frd_tag   = {2'b00, get_head[62:57]};
+    assign frd_tag   = get_head[62:57];
 
     always @(posedge clk) begin
         if (rst)
