@@ -312,9 +312,15 @@ unit was reduced it is 106,550 instances with 22,073 flip-flops (runs 001 and
 A 4:1 rectangle of 44,657 um2 is 422.6 x 105.7 um, so the core is 422.28 x
 105.57 um, with a margin of 1.08 um to the die edge on every side.
 
-The RTL is frozen at commit 2729918, and the outline below is fixed with it. A
-later RTL change needs a reason from a report, a review or a failing test, and
-the run that shows it.
+The RTL was first frozen at commit 2729918, and the outline below is fixed with
+it. One change has followed, at commit 73ef5e2: the tag paths into the
+transmit ports hold the six bits that 64 tags use, and the headers' top two
+tag bits are driven as constants. Sign-off's ``rtl`` check had found those two
+bits of both headers different from the netlist in the first cycle of its
+random runs (run 010), because the 8-bit tag registers had no reset and
+synthesis dropped the constant bits. The RTL is now frozen at commit 73ef5e2.
+A later RTL change needs a reason from a report, a review or a failing test,
+and the run that shows it.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -963,7 +969,7 @@ and the review table names the run that covers each one.
      - CI
    * - coverage
      - sign-off coverage
-     - CI, from RTL freeze at commit 2729918
+     - CI, from the first RTL freeze at commit 2729918
    * - flow to global placement
      - fails on an unconstrained endpoint, an unmatched constraint, an illegal
        macro or an unconnected supply

@@ -113,15 +113,17 @@ set macro_y [expr {$middle_y - $macro_height / 2}]
 # The ring faces the west end, where its logic and the registers sit. The
 # scatter memory (south) and the tag context (north) stand behind it and
 # face the splitter and tag logic in the west half. The narrow tag context
-# lies flush with the scatter's pin edge, so that the pins of both line up
-# and the context lies under an M9 strap of each net (a net's straps are
-# 10.8 um apart, and the context is 8.36 um wide: at its first place,
-# flush west, it missed the VDD straps).
+# lies seven sites short of the scatter's pin edge, so that the pins of
+# both nearly line up and the context lies under an M9 strap of each net
+# (a net's straps are 10.8 um apart, and the context is 8.36 um wide: at
+# its first place, flush west, it missed the VDD straps). Flush with the
+# scatter, its pins covered only 0.47 um of the 0.8 um VSS strap, and the
+# drop on VSS peaked at the context (3.09% against 3%, run 010).
 set ring_x [expr {$core_left + 48.0}]
 place_at $ring $ring_x $macro_y R0
 set column_x [expr {[right_of $ring] + $channel}]
 place_at $scatter $column_x $macro_y MY
-place_at $context [expr {[right_of $scatter] - [width_of $context]}] \
+place_at $context [expr {[right_of $scatter] - [width_of $context] - 0.378}] \
   [expr {$macro_y + $macro_height - [height_of $context]}] MY
 
 # place reassembly banks

@@ -21,9 +21,11 @@ shorts and spacing errors; setup misses by 236.7 ps at SS and hold by 115.0 ps
 at FF, because the clock tree (about 900 ps of insertion, over 200 ps of skew)
 was balanced on placement delays.
 
-The RTL is frozen at commit 2729918, with a die of 424.44 x 107.73 um and a core
-of 422.28 x 105.57 um (see the floorplan section of the specification). A later
-RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 73ef5e2, with a die of 424.44 x 107.73 um and a core
+of 422.28 x 105.57 um (see the floorplan section of the specification). The one
+change since the first freeze (2729918) narrows the stored read tags to six
+bits, for sign-off's `rtl` check. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
@@ -31,7 +33,7 @@ RTL change needs a reason from a report, a review or a failing test.
 |---|---|---|---|
 | put throughput, 4 KB, aligned source, 600 ns, 64 tags | at least 200 Gb/s | 210.1 Gb/s (`FIGURE put_gbps`) | bench `+test=workload`, 26b486c |
 | put throughput, source at offset 0x10 | reported only | 179.3 Gb/s | bench `+test=workload`, 26b486c |
-| completion header at the pins to its first beat in the buffer | at most 5 core cycles | 5 cycles | `make latency`, 2729918 |
+| completion header at the pins to its first beat in the buffer | at most 5 core cycles | 5 cycles | `make latency`, 73ef5e2 |
 | mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30) and 100% (20 of 20) | `signoff --only mutants`, eaf5b4b |
 | RTL coverage, in CI | 90% of lines and branches | 99.6% and 99.1% | `signoff --only coverage`, 26b486c |
 | size | about 50,000 cells (estimate) | 106,550 instances synthesized, 134,251 standard cells in the final database (fill, taps and macros aside) | runs 003, 010 (`v13`) |
