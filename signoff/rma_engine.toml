@@ -69,11 +69,13 @@ models = ["tb/models/icg_cells.v"]
 # kind bits of MRd and MWr ([4:0] = 0, [5] = 1, [7] = 0), length bits above
 # 64 dwords, poisoned and status of a request, the reserved bits, the
 # completion-only byte count and lower address, address bits [1:0] and
-# [127:112]; and bit 0 of the AXI4-Lite responses, which are only OKAY or
-# SLVERR. The lists name the bits that synthesis tied in run 010.
+# [127:112], the top two bits of the 8-bit tag, which 64 tags leave 0; and
+# bit 0 of the AXI4-Lite responses, which are only OKAY or SLVERR. The lists
+# name the bits that synthesis tied in runs 010 and 011.
 [[allow]]
 what = "constant_output"
 names = [
+  "ftx_hdr[38]", "ftx_hdr[39]", "htx_hdr[38]", "htx_hdr[39]",
   "ftx_hdr[0]", "ftx_hdr[1]", "ftx_hdr[2]", "ftx_hdr[3]", "ftx_hdr[4]",
   "ftx_hdr[5]", "ftx_hdr[7]", "ftx_hdr[15]", "ftx_hdr[16]", "ftx_hdr[17]",
   "ftx_hdr[18]", "ftx_hdr[19]", "ftx_hdr[20]", "ftx_hdr[21]", "ftx_hdr[30]",
@@ -101,7 +103,7 @@ names = [
   "htx_hdr[125]", "htx_hdr[126]", "htx_hdr[127]", "s_axil_bresp[0]",
   "s_axil_rresp[0]"
 ]
-reason = "header fields fixed by the header layout for the requests that the engine sends, and AXI4-Lite responses of OKAY or SLVERR only (interface, header and registers)"
+reason = "header fields fixed by the header layout for the requests that the engine sends, tag bits above the 64 tags, and AXI4-Lite responses of OKAY or SLVERR only (interface, header and registers)"
 
 # Header fields that the engine ignores on receive (interface, header): on
 # frx_ only completions are accepted, so the address, byte enables and
