@@ -126,6 +126,40 @@ route-run:
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Detailed routing in rounds
+# A whole detailed route of this block takes longer than a working session
+# (run 011: 83 minutes for the first round, about two hours for the
+# second), so it can be run DRT_ROUNDS rounds at a time. route-rounds
+# starts from global routing, or from the saved route when there is one,
+# and writes 5_2_route.odb without a stage key. route-finish then runs
+# filler and the route views, and takes the route into the keys as built
+# from the present inputs.
+DRT_ROUNDS ?= 1
+.PHONY: route-rounds route-rounds-run route-finish
+route-rounds:
+	test -s $(FLOW_KEYS)/grt.key
+	$(MAKE) --no-print-directory route-rounds-run FLOW_CORES=$(ROUTE_CORES)
+
+route-rounds-run:
+	if [ -f $(FLOW_RESULTS)/5_2_route.odb ]; then \
+	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_before.odb; \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/drt_continue.tcl) RUN_LOG_NAME_STEM=5_2_route_continue \
+	    DETAILED_ROUTE_END_ITERATION=$$(( $(DRT_ROUNDS) - 1 )); \
+	else \
+	  $(ORFS) do-5_2_route DETAILED_ROUTE_END_ITERATION=$$(( $(DRT_ROUNDS) - 1 )); \
+	fi
+	test -f $(FLOW_RESULTS)/5_2_route.odb
+
+route-finish:
+	test -f $(FLOW_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory FLOW_CORES=$(ROUTE_CORES) route-finish-run
+	STAGE_ADOPT=1 $(STAGE) route $(FLOW_KEYS) $(FLOW_RESULTS)/5_route.odb grt $(ROUTE_INPUTS) -- \
+	  $(MAKE) --no-print-directory route-run FLOW_CORES=$(ROUTE_CORES)
+
+.PHONY: route-finish-run
+route-finish-run:
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
 # The fake register file has no layout, so the GDS merge may leave it empty.
 final: route
 	$(STAGE) final $(FLOW_KEYS) $(FLOW_RESULTS)/6_final.gds route $(FINAL_INPUTS) -- \
