@@ -8,8 +8,17 @@
 # (run 010, v12), left 15 overflows after 25 extra rounds of the global
 # router, which then dropped a clock net's rule and was back at 117 ten
 # rounds later; that run was stopped.
-set_global_routing_layer_adjustment M6 0.15
-puts "global route: M6 derated by 15%, other layers as the platform sets them"
+#
+# With M6 at 15%, v16 (run 011) still overflowed after two series of 30
+# extra rounds (51 in all, 27 of them on M4 and 11 on M6), in 12 places of
+# horizontal congestion at x = 262 to 292 um: over the back-to-back pair of
+# bank 0's high half and
+# bank 1's low half, where only M6 crosses, and in the channels along the
+# north and south edges beside them. M6 carries no pins anywhere, so it is
+# derated by 5%; M4, which holds no cell pins either, by 20%.
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M4 0.20
+puts "global route: M6 derated by 5%, M4 by 20%, other layers as the platform sets them"
 
 # Unique names
 # The balance step and the gate copies name a new buffer and the net it
