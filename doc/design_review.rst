@@ -117,7 +117,11 @@ First review
        passes on the placed netlist of run 008 (``v5``), whose chains follow
        the clock groups. On the final netlist of run 010 (``v13``) it fails:
        ``scan_out[1]`` stays unknown after reset in functional mode, because
-       its chain ends on a flop without reset (open).
+       its chain ends on a tag's age counter, whose next state the gate
+       netlist turns unknown one cycle after reset. Chains now end on a queue
+       or vector control register, and the simulation passes on the placed
+       netlist of run 011 (``v16``); the final netlist of that layout has
+       not been simulated yet.
    * - DR-13
      - After ``core_rst_n`` fell, ``frx_ready`` and the AXI4-Lite ready outputs
        stayed high for two or three half cycles and accepted transfers that were

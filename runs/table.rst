@@ -102,3 +102,15 @@ is not yet repaired. Area is the standard cells without taps.
      - 54,231 violations after the first round; ``signoff`` routing 36,222
        markers, 2,871 shorts in LVS
      - 19,024 in the final database
+   * - :doc:`011 <011-frozen-rtl-layout>`
+     - the frozen RTL through the tree and global routing (``v16``); whole
+       detailed route of ``v13`` tried (``v15``)
+     - -41.5 after the tree (``v16``, flow estimate); -243.2 at global
+       routing before its repair
+     - -246.9 after the tree (``v16``)
+     - -4.6 after the tree (``v16``, flow estimate)
+     - 51 with M6 derated 15% (stopped); 0, 29.0% used with M6 at 5% and
+       M4 at 20%
+     - ``v15``: 54,231 violations after the first round, stopped in the
+       second
+     - not measured

@@ -14,12 +14,24 @@ The block is **not signed off**. Run 010 took it for the first time through
 detailed routing, filler, the final views and GDS (`v13`), and ran the whole
 `signoff` command on the result in modes `func` and `shift` at SS, TT and FF
 (2 hours 11 minutes): SIGNOFF FAIL, 20 checks passed and 9 failed; every
-failing item is now listed in `signoff/pending` with its figure, and in run 010.
-Detailed routing ran its first round only (65 minutes on 14 threads) and left
-54,231 violations, spread evenly along the strip, so the routed block has
-shorts and spacing errors; setup misses by 236.7 ps at SS and hold by 115.0 ps
-at FF, because the clock tree (about 900 ps of insertion, over 200 ps of skew)
-was balanced on placement delays.
+failing item is listed in `signoff/pending` with its figure, and in run 010.
+Detailed routing ran its first round only and left 54,231 violations, so the
+routed block has shorts and spacing errors; setup misses by 236.7 ps at SS and
+hold by 115.0 ps at FF, because the clock tree (about 900 ps of insertion,
+over 200 ps of skew) was balanced on placement delays.
+
+Run 011 made the RTL change that run 010's `rtl` check called for and took
+the frozen RTL through a new layout (`v16`) with the fixes for the scan chain
+ends, the grid's via spacing, the supply of the tag context and the
+`scan_clk` port. On its placed netlist `rtl`, `structure`, `crossings`, `size`
+and `equiv` pass, and so do the shift and four-state simulations.
+Its second global route converged without overflow (29.0% of
+resources), with setup at -243.2 ps at SS before the repair at global
+routing; that run and the build folder were lost when the machine was shut
+down, and `v16` is being built again. The first round of a whole detailed route of run 010's block
+took 83 minutes and the second would have taken about two hours at over
+44 GB, so detailed routing now runs a few rounds a session and continues
+from the saved route (`make route-rounds`).
 
 The RTL is frozen at commit 73ef5e2, with a die of 424.44 x 107.73 um and a core
 of 422.28 x 105.57 um (see the floorplan section of the specification). The one
@@ -69,11 +81,13 @@ fault target that has been seen to fail.
 Open, each with its figure in `signoff/pending` where a check measures it
 (run 010, `v13`, unless another run is named):
 
-- Detailed routing runs one round only (65 minutes on 14 threads) and leaves
-  54,231 violations spread along the strip, about 3,300 of them at the via
-  stacks of the M9 straps; `routing`, `drc` and `lvs` fail on them (36,222
-  markers, 17 of 20 deck rule groups, 2,871 shorts). Deeper derating of M2
-  and M3 at global routing did not converge (`v12`).
+- Detailed routing has run one round only (65 minutes on 14 threads) and
+  leaves 54,231 violations spread along the strip, about 3,300 of them at the
+  via stacks of the M9 straps; `routing`, `drc` and `lvs` fail on them (36,222
+  markers, 17 of 20 deck rule groups, 2,871 shorts). A whole route (`v15`,
+  run 011) was stopped in its second round, which would have taken about two
+  hours. Deeper derating of M2 and M3 at global routing did not converge
+  (`v12`).
 - The clock tree was balanced on placement delays: routed, insertion is
   901.4 ps (`core_clk`) and skew 203.4 ps at SS against 350 and 80 ps, and
   the skew between the domains at crossing registers spans -99.4 to 86.4 ps.
@@ -88,12 +102,12 @@ Open, each with its figure in `signoff/pending` where a check measures it
   against 47.1 ps) and on clock slew at 52 pins; the `scan_clk` port has no
   buffer; the grid's via stacks to M9 break the deck's V4 to V6 spacing
   (3,847 errors on V6); `record` has no row in `runs/signoff.csv` yet.
-- `rtl` fails on four header tag bits in cycle 0: the RTL stores 8-bit tags
-  whose top bits are only ever 0 and have no reset, which synthesis drops. The
-  cure is an RTL change with a new synthesis and layout.
-- The four-state reset simulation of the final netlist leaves `scan_out[1]`
-  unknown after reset in functional mode (DR-12): its chain ends on a flop
-  without reset.
+- The four-state reset simulation of run 010's final netlist left
+  `scan_out[1]` unknown after reset in functional mode (DR-12). Chains now
+  end on control registers, and it passes on `v16`'s placed netlist; a final
+  netlist of `v16` does not exist yet.
+- The V6 spacing of the grid's vias, the drop on VSS and the `scan_clk`
+  buffer are fixed in `v16`'s layout and not yet judged by `signoff`.
 - The cell count is about twice the estimate, and with 21,925 scan flops the 16
   chains cannot stay within 1,000 flops each.
 - The own check of hold by class times only 5,818 of 21,925 scan inputs in
@@ -143,6 +157,7 @@ open.
 | Target | What it does |
 |---|---|
 | `make flow` | synthesis to GDS; a stage reruns only when the content of its inputs changed |
+| `make route-rounds DRT_ROUNDS=N`, `make route-finish` | N rounds of detailed routing, from global routing or from the saved route, for a route that takes more than one session; then filler and the route views |
 | `make signoff` | `make flow`, then the whole `signoff` run in both modes and the own checks below; fails at the end if any step failed |
 | `make check-physical` | SLVT share, insertion and skew, hold-buffer area and hold by class, utilization and aspect, per corner and mode |
 | `make scan-shift`, `make four-state` | scan shift through all 16 chains and the four-state reset simulation |
