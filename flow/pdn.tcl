@@ -35,4 +35,9 @@ set halos [list $halo $halo $halo $halo]
 # cannot be reached (run 007).
 define_pdn_grid -name upright_macros -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo $halos
-add_pdn_connect -grid upright_macros -layers {M4 M9} -cut_pitch {0.1 0.1}
+# The stacks from the macros' M4 stripes to the M9 straps are six cuts
+# wide. Without a bound they took the strap's whole width, eight cuts, and
+# their M7 landings were 0.732 um wide, against the deck's 0.64 um maximum
+# horizontal width of M7 (rule M7.W.2: 460 markers in 95 of 473 windows
+# of v16's placed block, make placed-gds, run 011); six cuts give 0.532 um.
+add_pdn_connect -grid upright_macros -layers {M4 M9} -cut_pitch {0.1 0.1} -max_columns 6

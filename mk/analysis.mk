@@ -22,3 +22,8 @@ hold-by-group:
 # Median position of the logic on each macro pin bus after placement
 macro-pin-sides:
 	MACRO_DB=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_init scripts/analysis/macro_pin_sides.tcl
+
+# Where the clock insertion delay is spent, from the tree stage's database
+.PHONY: clock-stages
+clock-stages:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/analysis/clock_stages.tcl) RUN_LOG_NAME_STEM=clock_stages

@@ -196,3 +196,22 @@ eco-run:
 	test -f $(FLOW_RESULTS)/6_1_fill.odb -a -f $(FLOW_RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_report
 	$(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'
+
+# A GDS of the placed block
+# make placed-gds FLOW_VARIANT=X writes the variant X-placed, whose
+# 6_final.gds holds the cells, macros and power grid of X's placed
+# database and no signal wires, so that the kit's deck can judge the grid
+# (signoff run ... --only drc -D variant=X-placed) before routing.
+.PHONY: placed-gds placed-gds-run
+placed-gds:
+	test -f $(FLOW_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory placed-gds-run PLACED_FROM=$(FLOW_RESULTS) FLOW_VARIANT=$(FLOW_VARIANT)-placed
+
+placed-gds-run:
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
+	cp $(PLACED_FROM)/3_place.odb $(PLACED_FROM)/3_place.sdc $(FLOW_RESULTS)/
+	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_RESULTS)/6_final.def' | \
+	  openroad -exit -no_init -log $(FLOW_LOGS)/placed_def.log
+	test -f $(FLOW_RESULTS)/6_final.def
+	$(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'
+	test -f $(FLOW_RESULTS)/6_final.gds
