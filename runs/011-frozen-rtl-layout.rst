@@ -162,7 +162,142 @@ tree. repair_design left 8 slew violations. Setup repair worked on 911 of
 3,039 failing endpoints (the worst 30%) and had reached -48.2 ps after 350
 of them when the machine was shut down, with the run, about 25 minutes
 into the repair. The build folder was lost with it, so ``v16`` was built
-again from synthesis on the same commit and thread count (next section).
+again from synthesis on the same flow inputs and thread count (next
+section).
+
+Rebuild of ``v16``
+------------------
+
+``v16`` was built again from synthesis to global routing with the flow
+files of e8f3ac9 (``make synth``, ``make cts``, ``make grt``, 8 threads):
+synthesis 5 minutes, floorplan 3, placement 24, the tree stage 60 and
+global routing 61. Every figure above from the first build came out the
+same again (the tree report to the 0.1 ps and the hold buffers to the
+cell, the global route's resources and wirelength to the unit). This time
+the repair hook ran to its end::
+
+   global route repair: before, 206 slew and 0 capacitance violations
+   worst slack max -243.2
+   tns max -190923.6
+   global route repair: after design repair, 8 slew and 0 capacitance violations
+   [INFO RSZ-0099] Repairing 911 out of 3039 (30.00%) violating endpoints...
+   [INFO RSZ-0040] Inserted 67 buffers.
+   [INFO RSZ-0051] Resized 1710 instances: 127 up, 0 up match, 0 down, 1583 VT
+   [INFO RSZ-0049] Cloned 10 instances.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   Took 1225 seconds: repair_timing -setup_margin 0 -hold_margin 0 -repair_tns 30 -skip_last_gasp -setup -verbose
+   worst slack max -40.3
+   tns max -2810.6
+   worst slack min -153.1
+
+``make grt-timing FLOW_VARIANT=v16`` on the repaired global route
+(global-route parasitics, slow and fast corners)::
+
+   grt timing: slow core_clk setup WNS    -40.3 ps     260 failing endpoints
+   grt timing: slow core_clk hold  WNS    -78.9 ps     130 failing endpoints
+   grt timing: slow half_clk setup WNS     21.4 ps       0 failing endpoints
+   grt timing: slow half_clk hold  WNS    -20.6 ps      49 failing endpoints
+   grt timing: slow scan_clk hold  WNS    -78.9 ps     176 failing endpoints
+   grt timing: fast core_clk setup WNS     79.5 ps       0 failing endpoints
+   grt timing: fast core_clk hold  WNS   -153.1 ps     905 failing endpoints
+   grt timing: fast half_clk hold  WNS    -20.9 ps     149 failing endpoints
+   grt timing: fast scan_clk hold  WNS   -153.1 ps     981 failing endpoints
+
+Hold, met to 4.6 ps at placement estimates after the tree, misses by
+153.1 ps at FF on global-route parasitics, because the clock arrivals
+move apart once the wires are known. ``make grt-groups FLOW_VARIANT=v16``
+shows the move by balance group::
+
+   grt groups: 21925 registers in 497 groups, group means 552.8 to 728.7 ps (spread 175.8 ps)
+   grt groups: spread inside a group: median 0.4 ps, 90th percentile 6.7 ps, widest 149.5 ps
+   grt groups: latest mean  core_clk u_reasm/u_decode_gate/u_icg   88 registers  mean  728.7  min  670.0  max  819.5
+   grt groups: earliest mean core_clk u_split/u_put/u_state_gate/u_icg  139 registers  mean  552.8  min  547.4  max  557.1
+
+The tree step balanced the same groups to a spread of 23.7 ps of their
+means (pass 2) on placement estimates, so the balance must be done, or
+done again, on global-route delays (as run 009 found for ``v10``).
+
+Where the insertion delay goes
+------------------------------
+
+``make clock-stages FLOW_VARIANT=v16`` (new, scripts/analysis/clock_stages.tcl)
+splits each register's clock arrival on ``v16``'s tree at the root pin of
+its balance group. It reads the platform's clock wire resistance (51
+ohm/um) rather than the M5 value that the tree step sets, and the flow's
+5% late derate, so its arrivals are about 120 ps above the tree step's
+report::
+
+   clock stages: slow core_clk to the group root:     min  424.3  median  646.6  mean  600.5  max  779.7 ps  (20022)
+   clock stages: slow core_clk group root to register: min   69.3  median  113.0  mean  161.5  max  426.2 ps  (20022)
+   clock stages: slow core_clk register:               min  717.7  median  755.5  mean  762.0  max  858.5 ps  (20022)
+   clock stages: slow half_clk register:               min  722.6  median  749.0  mean  749.3  max  772.1 ps  (1903)
+
+The expanded clock path of the median register
+(``u_reasm/bank1_wdata[35]``, launch side) is, in ps::
+
+   port 2.4, clock mux 40.5, root 28.0, feed 98.9, middle 93.7,
+   branch 80.9, tap 49.6                          -> 394.1 at the tap
+   leaf tree 27.9 + 41.9 + 61.0, balance chain 58.4 -> 583.3
+   clock gate 31.1, gate tree 24.2 + 40.4 + 89.3  -> 768.9 at the register
+
+The trunk alone takes 394 ps to its taps, where the plan's estimate in
+the clock section of the specification is about 170 ps, and every trunk
+stage of about 106 um of wire takes 80 to 100 ps. Below the taps, two
+trees of three levels each (the tap's tree to the gate, the gate's tree
+to the registers) and the balance chains take the rest. Meeting the
+350 ps limit needs a faster trunk (wire on the upper layers and shorter
+stages) and shallower leaf trees; neither is in this run.
+
+A trial global route of ``v16``'s tree with ``set_routing_layers -clock
+M4-M7`` (variant ``v16c``, hook copy outside the repository) gave the same
+usage and wirelength to the unit as ``v16``: the router applies the clock
+range only to clock nets without register pins. It was stopped in its
+repair, and the setting is not used.
+
+Grid check on the placed block
+------------------------------
+
+``make placed-gds FLOW_VARIANT=v16`` (new) writes a GDS of the placed
+block, with cells, macros and grid but no signal wires, as variant
+``v16-placed``. On it, ``signoff run ... --only drc -D variant=v16-placed
+-D stage=3_place`` ran the kit's deck on 95 of the die's 473 windows::
+
+   OPEN  drc          3 of 4 items passed, 1267 s
+           fail rule/M7.W.2: 460 of 'Max. horizontal width of M7 : 640nm' at (294.68, 19.92) ...
+           note: 42120 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The V4 to V6 spacing errors of run 010 are gone with the cut pitch of
+0.1 um. The new failure lies in the stacks from the macros' M4 stripes to
+the M9 straps: with no bound they are eight cuts wide and their M7
+landings are 0.732 um wide, against 0.64. A trial grid on ``v16``'s
+floorplan (pdngen with a measuring script, outside the repository) gave a
+widest M7 landing of 0.732 um with no bound (3,690 over 0.64 um) and
+0.532 um with six cuts (none over), so the macro stacks are now six cuts
+wide (flow/pdn.tcl, a838c44). ``--only grid,ir,macros`` on ``v16``'s
+placed block passed grid (7 of 7) and macros (15 of 15); ir cannot run
+before routing ("extraction found no routed net").
+
+``v17``
+-------
+
+``v17`` is ``v16`` with the six-cut macro stacks: a new floorplan, and
+everything after it. Its synthesis is ``v16``'s, copied with its key,
+since the synthesis inputs are the same. The tree stage reports::
+
+   cts repair: slow core_clk  20022 registers  insertion min  605.6 mean  635.9 max  701.3 ps  spread   95.7 ps
+   cts repair: slow half_clk   1903 registers  insertion min  624.8 mean  637.5 max  649.0 ps  spread   24.1 ps
+   cts repair: 15173 hold buffers, 1548.4 um2, 17686 cells added by repair
+   cts repair: slow core_clk setup WNS    -49.6 ps  TNS     -740.1 ps      37 failing endpoints
+   cts repair: slow half_clk setup WNS    -32.5 ps  TNS      -99.3 ps      10 failing endpoints
+   cts repair: fast core_clk hold  WNS      0.7 ps  TNS        0.0 ps       0 failing endpoints
+
+The placement differs from ``v16``'s only through the grid's via
+blockages over the macros, and the tree and its repair came out within a
+few picoseconds of ``v16``'s. ``make check-floorplan FLOW_VARIANT=v17``
+passes (52.9% used, aspect 4.00; chain length open as before). The tree
+stage took 51 minutes.
+
+Global routing of ``v17`` was started after its tree stage; see below.
 
 Detailed routing of run 010's block
 -----------------------------------
@@ -191,10 +326,15 @@ run, which start from no markers, and had none after the fourth.
 Open after this run
 -------------------
 
-- Detailed routing of ``v16`` to no violations, over several sessions,
-  then filler, the final views and GDS, and the whole sign-off run on it
-  with ``--record``.
-- The clock tree's insertion (638 ps mean at SS at placement estimates)
-  and its spread once routed; setup and hold after routing; the hold ECO.
-- The drop on VSS, the grid's deck errors and the ``scan_clk`` buffer are
-  fixed in the layout but not yet judged by ``signoff``.
+- Detailed routing of ``v17`` (``v16`` lacks the grid fix) to no
+  violations, over several sessions, then filler, the final views and
+  GDS, the hold ECO, and the whole sign-off run on it with ``--record``.
+  No detailed route of the frozen RTL exists yet.
+- The clock tree: insertion of about 640 ps at SS at placement estimates
+  (the trunk alone about 390 ps to its taps), and the balance groups'
+  means spread by 176 ps on global-route delays, which leaves hold
+  153.1 ps short at FF. The next tree needs a faster trunk, shallower
+  leaf trees and a balance on global-route delays.
+- The drop on VSS and the ``scan_clk`` buffer are fixed in the layout but
+  not yet judged by ``signoff``; the M7 width fix of the grid is not yet
+  judged either.

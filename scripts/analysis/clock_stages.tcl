@@ -16,7 +16,7 @@ estimate_parasitics -placement
 source $::env(FLOW_SDC)
 
 # the group of a clock pin, as the balance step finds it
-set balance [open [file join $::env(FLOW_DIR) clock_balance.tcl]]
+set balance [open [file join [file dirname [file normalize [info script]]] .. .. flow clock_balance.tcl]]
 set text [read $balance]
 close $balance
 set start [string first "proc clock_group" $text]
@@ -45,9 +45,10 @@ foreach clock {core_clk half_clk} {
     if {![llength $group]} {
       error "clock stages: no group for [get_full_name $pin]"
     }
-    set root [sta::db_to_sta_pin [lindex $group 1]]
-    set at_root [sta::time_sta_ui [get_property $root arrival_max_rise]]
-    set at_pin [sta::time_sta_ui [get_property $pin arrival_max_rise]]
+    set iterm [lindex $group 1]
+    set root [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set at_root [get_property $root arrival_max_rise]
+    set at_pin [get_property $pin arrival_max_rise]
     lappend upper $at_root
     lappend lower [expr {$at_pin - $at_root}]
     lappend total $at_pin

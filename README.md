@@ -26,9 +26,13 @@ ends, the grid's via spacing, the supply of the tag context and the
 `scan_clk` port. On its placed netlist `rtl`, `structure`, `crossings`, `size`
 and `equiv` pass, and so do the shift and four-state simulations.
 Its second global route converged without overflow (29.0% of
-resources), with setup at -243.2 ps at SS before the repair at global
-routing; that run and the build folder were lost when the machine was shut
-down, and `v16` is being built again. The first round of a whole detailed route of run 010's block
+resources); the repair there took setup from -243.2 to -40.3 ps at SS, but
+hold misses by 153.1 ps at FF on global-route delays, since the clock
+groups balanced on placement estimates spread by 176 ps once the wires are
+known. The trunk alone takes about 390 ps to its taps (run 011). The kit's
+deck on `v16`'s placed grid finds no via spacing errors any more but an M7
+width error in the macros' via stacks, fixed in `v17`, which has reached
+global routing. The first round of a whole detailed route of run 010's block
 took 83 minutes and the second would have taken about two hours at over
 44 GB, so detailed routing now runs a few rounds a session and continues
 from the saved route (`make route-rounds`).
@@ -106,8 +110,10 @@ Open, each with its figure in `signoff/pending` where a check measures it
   `scan_out[1]` unknown after reset in functional mode (DR-12). Chains now
   end on control registers, and it passes on `v16`'s placed netlist; a final
   netlist of `v16` does not exist yet.
-- The V6 spacing of the grid's vias, the drop on VSS and the `scan_clk`
-  buffer are fixed in `v16`'s layout and not yet judged by `signoff`.
+- The grid's via spacing passes the deck on `v16`'s placed block (95 of
+  473 windows); the M7 width error found there is fixed in `v17` and not
+  yet judged. The drop on VSS and the `scan_clk` buffer are fixed in the
+  layout and not yet judged by `signoff` (ir needs a routed block).
 - The cell count is about twice the estimate, and with 21,925 scan flops the 16
   chains cannot stay within 1,000 flops each.
 - The own check of hold by class times only 5,818 of 21,925 scan inputs in
@@ -167,8 +173,9 @@ open.
 | `make picture`, `make picture-gds` | a picture of a stage's database by cell class (`FLOW_VARIANT=v5 PICTURE_STAGE=3_place`), or of the final GDS in the kit's layer colours |
 | `make picture-congestion` | the global router's overflow over the core and macros (`CONGESTION_REPORT=...`) |
 | `make picture-drc` | the detailed router's violations over the core and macros, with counts by type, layer and slice (`DRC_REPORT=...`) |
+| `make placed-gds` | a GDS of a placed block (cells, macros and grid, no signal wires) as variant `X-placed`, for judging the grid with `signoff run --only drc` before routing |
 | `make eco` | hold ECO on a routed block, written as a new variant (`FLOW_VARIANT=NEW ECO_FROM=OLD`); not yet run |
-| `make grt-timing`, `make grt-groups`, `make grt-balance-trial`, `make hold-by-group`, `make macro-pin-sides` | analysis sessions behind figures of the run records: timing and clock arrival by balance group with global-route parasitics, a trial of balancing there (stops with ORD-2018, run 009), failing hold endpoints by clock group after the tree, and where the logic on each macro bus lies |
+| `make grt-timing`, `make grt-groups`, `make grt-balance-trial`, `make hold-by-group`, `make macro-pin-sides`, `make clock-stages` | analysis sessions behind figures of the run records: timing and clock arrival by balance group with global-route parasitics, a trial of balancing there (stops with ORD-2018, run 009), failing hold endpoints by clock group after the tree, where the logic on each macro bus lies, and the clock insertion split at the balance groups' roots after the tree |
 
 Each own check has a `-fault` or `-faults` target that shows it failing on a
 bad input.
