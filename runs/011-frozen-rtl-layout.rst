@@ -109,6 +109,9 @@ its report reads::
    slow core_clk setup WNS    -41.5 ps  TNS     -246.9 ps      26 failing endpoints
    fast core_clk hold  WNS     -4.6 ps  TNS      -26.8 ps      12 failing endpoints
 
+.. image:: 011-clock-tree-v16.png
+   :alt: v16 after the tree stage: macros (green), cells by class (make picture FLOW_VARIANT=v16 PICTURE_STAGE=4_cts)
+
 Global routing
 --------------
 
@@ -297,7 +300,83 @@ few picoseconds of ``v16``'s. ``make check-floorplan FLOW_VARIANT=v17``
 passes (52.9% used, aspect 4.00; chain length open as before). The tree
 stage took 51 minutes.
 
-Global routing of ``v17`` was started after its tree stage; see below.
+The kit's deck on ``v17``'s placed grid (``make placed-gds
+FLOW_VARIANT=v17``, then ``--only drc -D variant=v17-placed -D
+stage=3_place``, the same 95 windows) finds no judged rule failure::
+
+   FAIL  drc          3 of 4 items passed, 1347 s
+           fail pending/rule/*: nothing fails under the pending row rma_engine:drc:rule/*: remove the row
+           note: 39516 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The M7 width markers are gone. The check fails only because the pending
+row for the deck's rules has nothing under it on a block without signal
+wires; the row stays, since it records the routed block of run 010, and is
+judged again on the next routed block.
+
+A second draw of 95 windows (``--seed 7``) passed::
+
+   PASS  drc          3 of 3 items passed, 924 s
+           note: 38605 markers lie in 14 rules that stock blocks break too, and are not judged
+
+Global routing of ``v17`` (57 minutes) converged without overflow after
+10 extra rounds (``v16``: 13)::
+
+   M2              921902        413796           44.89%             0 /  0 /  0
+   M3             1325655        532844           40.19%             0 /  0 /  0
+   M4             1020501        361012           35.38%             0 /  0 /  0
+   M5             1075381        153357           14.26%             0 /  0 /  0
+   M6             1094338        336835           30.78%             0 /  0 /  0
+   M7              806565          6907            0.86%             0 /  0 /  0
+   Total          6244342       1804751           28.90%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1274393 um
+
+Its repair hook::
+
+   global route repair: before, 70 slew and 0 capacitance violations
+   worst slack max -180.5
+   tns max -192337.8
+   global route repair: after design repair, 9 slew and 0 capacitance violations
+   [INFO RSZ-0040] Inserted 30 buffers.
+   [INFO RSZ-0051] Resized 927 instances: 109 up, 0 up match, 0 down, 818 VT
+   Took 1249 seconds: repair_timing -setup_margin 0 -hold_margin 0 -repair_tns 30 -skip_last_gasp -setup -verbose
+   worst slack max -20.2
+   tns max -1061.5
+   worst slack min -101.3
+
+``make grt-timing FLOW_VARIANT=v17``, which reads the saved database and
+the constraints again::
+
+   grt timing: slow core_clk setup WNS    -31.4 ps     178 failing endpoints
+   grt timing: slow core_clk hold  WNS    -67.0 ps      17 failing endpoints
+   grt timing: slow half_clk setup WNS     -5.4 ps       2 failing endpoints
+   grt timing: slow half_clk hold  WNS     23.4 ps       0 failing endpoints
+   grt timing: fast core_clk setup WNS    120.2 ps       0 failing endpoints
+   grt timing: fast core_clk hold  WNS   -101.3 ps     329 failing endpoints
+   grt timing: fast half_clk hold  WNS     -2.2 ps       2 failing endpoints
+   grt timing: fast scan_clk hold  WNS   -101.3 ps     288 failing endpoints
+
+The hook's last report and this session differ by 11.2 ps on setup at
+SS; why was not looked into. ``v17``'s global route
+(``5_1_grt.odb``) is where its detailed routing starts (``make
+route-rounds FLOW_VARIANT=v17 DRT_ROUNDS=N``); no detailed route was
+started in this session, since a first round (about 90 minutes on 12
+threads, with the machine to itself) would not have ended before the
+session's results had to be committed.
+
+``make grt-groups FLOW_VARIANT=v17``::
+
+   grt groups: 21925 registers in 497 groups, group means 631.1 to 714.2 ps (spread 83.0 ps)
+   grt groups: spread inside a group: median 0.4 ps, 90th percentile 7.0 ps, widest 125.2 ps
+   grt groups: latest mean  core_clk clock_gate_copy_31          198 registers  mean  714.2  min  699.4  max  725.6
+   grt groups: earliest mean core_clk u_csr/g_vector\[12\].u_data3/u_gate/u_icg  8 registers  mean  631.1
+   grt groups: widest     core_clk clock_balance_2305/A         1211 registers  mean  692.5  min  654.5  max  779.7
+
+The groups' means spread 83.0 ps here against 175.8 ps in ``v16``, whose
+earliest group (``u_split/u_put/u_state_gate``, 552.8 ps) lay 78 ps below
+its next; the two trees differ only by the placement's small changes, so
+the spread on global-route delays is not stable from one placement to the
+next, and a balance on placement estimates cannot hold it. Inside a
+group, the widest (1,211 registers on one tap) spread 125.2 ps.
 
 Detailed routing of run 010's block
 -----------------------------------
@@ -332,8 +411,8 @@ Open after this run
   No detailed route of the frozen RTL exists yet.
 - The clock tree: insertion of about 640 ps at SS at placement estimates
   (the trunk alone about 390 ps to its taps), and the balance groups'
-  means spread by 176 ps on global-route delays, which leaves hold
-  153.1 ps short at FF. The next tree needs a faster trunk, shallower
+  means spread by 83 to 176 ps on global-route delays, which leaves hold
+  101.3 to 153.1 ps short at FF (``v17``, ``v16``). The next tree needs a faster trunk, shallower
   leaf trees and a balance on global-route delays.
 - The drop on VSS and the ``scan_clk`` buffer are fixed in the layout but
   not yet judged by ``signoff``; the M7 width fix of the grid is not yet

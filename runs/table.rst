@@ -103,14 +103,17 @@ is not yet repaired. Area is the standard cells without taps.
        markers, 2,871 shorts in LVS
      - 19,024 in the final database
    * - :doc:`011 <011-frozen-rtl-layout>`
-     - the frozen RTL through the tree and global routing (``v16``); whole
-       detailed route of ``v13`` tried (``v15``)
-     - -41.5 after the tree (``v16``, flow estimate); -243.2 at global
-       routing before its repair
-     - -246.9 after the tree (``v16``)
-     - -4.6 after the tree (``v16``, flow estimate)
+     - the frozen RTL through the tree and global routing (``v16``, and
+       ``v17`` with the grid fix); whole detailed route of ``v13`` tried
+       (``v15``)
+     - -20.2 after repair at global routing (``v17``; -40.3 ``v16``); -41.5
+       after the tree (``v16``, flow estimate)
+     - -1,061.5 after repair at global routing (``v17``); -246.9 after the
+       tree (``v16``)
+     - -101.3 at global routing (``v17``; -153.1 ``v16``); -4.6 after the
+       tree (``v16``, flow estimate)
      - 51 with M6 derated 15% (stopped); 0, 29.0% used with M6 at 5% and
-       M4 at 20%
+       M4 at 20% (``v16``); 0, 28.9% (``v17``)
      - ``v15``: 54,231 violations after the first round, stopped in the
-       second
+       second; deck on ``v17``'s placed grid: no judged rule failure
      - not measured

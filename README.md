@@ -29,10 +29,12 @@ Its second global route converged without overflow (29.0% of
 resources); the repair there took setup from -243.2 to -40.3 ps at SS, but
 hold misses by 153.1 ps at FF on global-route delays, since the clock
 groups balanced on placement estimates spread by 176 ps once the wires are
-known. The trunk alone takes about 390 ps to its taps (run 011). The kit's
+known (83 ps in `v17`). The trunk alone takes about 390 ps to its taps (run 011). The kit's
 deck on `v16`'s placed grid finds no via spacing errors any more but an M7
-width error in the macros' via stacks, fixed in `v17`, which has reached
-global routing. The first round of a whole detailed route of run 010's block
+width error in the macros' via stacks, fixed in `v17`; on `v17`'s placed
+grid the deck finds no judged rule failure. `v17` has reached global
+routing without overflow (setup -20.2 ps at SS after repair there, hold
+-101.3 ps at FF); its detailed route is next. The first round of a whole detailed route of run 010's block
 took 83 minutes and the second would have taken about two hours at over
 44 GB, so detailed routing now runs a few rounds a session and continues
 from the saved route (`make route-rounds`).
@@ -91,9 +93,11 @@ Open, each with its figure in `signoff/pending` where a check measures it
   markers, 17 of 20 deck rule groups, 2,871 shorts). A whole route (`v15`,
   run 011) was stopped in its second round, which would have taken about two
   hours. Deeper derating of M2 and M3 at global routing did not converge
-  (`v12`).
+  (`v12`). No detailed route of the frozen RTL exists yet; `v17`'s is next.
 - The clock tree was balanced on placement delays: routed, insertion is
-  901.4 ps (`core_clk`) and skew 203.4 ps at SS against 350 and 80 ps, and
+  901.4 ps (`core_clk`) and skew 203.4 ps at SS against 350 and 80 ps (in
+  `v16` and `v17` the trunk alone takes about 390 ps to its taps, and the
+  groups' means spread 83 to 176 ps on global-route delays, run 011), and
   the skew between the domains at crossing registers spans -99.4 to 86.4 ps.
   Setup misses by 236.7 ps at SS and hold by 115.0 ps at FF (`slack`); the
   hold ECO stage (`make eco`) has not been run. The balance on global-route
