@@ -170,7 +170,11 @@ First review
        wires of global routing are slower than the tree's estimate. Routed
        and extracted (run 010, ``v13``), the latest ``core_clk`` arrival is
        901.4 ps and the skew 203.4 ps at SS, and the crossing registers
-       spread -99.4 to 86.4 ps (open).
+       spread -99.4 to 86.4 ps (open). In run 011 (``v16``) the trunk alone
+       takes about 390 ps to its taps at SS, against the plan's estimate of
+       170 ps, and the groups' means spread 83 to 176 ps on global-route
+       delays (``v17``, ``v16``); the next tree needs a faster trunk,
+       shallower leaf trees and a balance on global-route delays (open).
    * - DR-18
      - Single feed points at 50 um bumps gave about 2.7% drop at 1.6 W/mm2,
        and this block runs at more than that.
@@ -179,7 +183,9 @@ First review
        pitch of each net over a macro is at most 8 um, and strap widths are set
        from the workload's power.
      - ``signoff`` static IR check at the first full pass (run 010, ``v13``):
-       VDD passes, VSS drops 3.09% against 3% (open)
+       VDD passes, VSS drops 3.09% against 3% (open); from run 011 the tag
+       context's supply pins lie wholly under a VSS strap, not yet judged,
+       since the check needs a routed block
    * - DR-19
      - The shipped fakeram models OR each write into the old word, so a reused
        slot held the OR of two tags' data.

@@ -1009,4 +1009,8 @@ global routing passed without overflow once each bank faced its own column
 of logic; in run 009 the first round of detailed routing left 53,647
 violations. The own physical checks, the scan shift and four-state
 simulations and the hand-off views have run on the final database of run
-010; the four-state simulation fails there on ``scan_out[1]``.
+010; the four-state simulation fails there on ``scan_out[1]``. In run
+011 the frozen RTL went through the tree and global routing (``v16``, and
+``v17`` with a grid fix that the kit's deck passes on the placed block);
+the scan shift and four-state simulations pass on its placed netlist, and
+no detailed route of it exists yet.
