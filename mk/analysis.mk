@@ -33,3 +33,9 @@ clock-stages:
 tree-grt:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/analysis/tree_grt.tcl) RUN_LOG_NAME_STEM=tree_grt \
 	  FLOW_DIR=$(abspath flow)
+
+# Clock edges through one clock gate under case analysis (the 'tool:'
+# reason under physical_hold_scan), with the installed sta
+.PHONY: icg-probe
+icg-probe:
+	FLOW_HOME=$(FLOW_HOME) sta -no_init -exit scripts/analysis/icg_probe.tcl
