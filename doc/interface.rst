@@ -393,6 +393,13 @@ the vector is masked, its pending bit is set instead, and the message is sent on
 when the vector is unmasked. The message and the entry leave through the same
 ordered posted queue as the get data.
 
+The engine retires one descriptor at a time. Between queues the order is round
+robin: of the queues whose oldest unretired descriptor is complete, it retires from
+the first one numbered above the queue it retired from last, wrapping round to queue
+0; after a core reset queue 0 comes first. A message left pending by a masked vector
+that has since been unmasked is sent before the next retire, the lowest vector
+first.
+
 Registers
 ---------
 
