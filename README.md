@@ -137,8 +137,7 @@ Open, each with its figure in `signoff/pending` where a check measures it
   shift mode instead of the `scan_en` port and then times all 21,913 scan
   inputs (a `tool:` row under `physical_hold_scan`; runs/shift-mode-clock-gates.rst).
 - The extra shift run that catches the `scan_en` mutant is not counted at a
-  release (29 of 30 there), and the retire order between queues that the
-  registers run checks is not written in the interface document.
+  release (29 of 30 there).
 
 Flat timing across a hierarchy does not apply, because the block has one level.
 
