@@ -54,10 +54,31 @@ proc eco_report {when} {
 }
 eco_report before
 
-# keep the placed cells
+# keep the placed cells, and each net's pins and each cell's place
+# A net whose pins change (a hold buffer splits it) or whose cells move or
+# change master keeps wires that no longer fit its pins: its wires are
+# taken up before the incremental routing, so that the router routes it
+# again from its new global route.
 set placed [dict create]
+set cell_state [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [$inst getPlacementStatus]
+  dict set cell_state [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set net_state [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set net_state [$net getName] [net_pins $net]
 }
 
 # repair hold
@@ -89,6 +110,36 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 set added [expr {[llength [$block getInsts]] - [dict size $placed]}]
 puts "eco: $added cells added"
+
+# take up the wires of the changed nets
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cell_state $name] && [dict get $cell_state $name] eq \
+      [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $net_state $name] || [dict get $net_state $name] ne [net_pins $net]} {
+    dict set changed $name 1
+  }
+}
+set taken 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+}
+puts "eco: [dict size $changed] nets changed, wires taken up on $taken"
 
 # route the changed nets
 global_route -end_incremental

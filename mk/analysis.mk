@@ -39,3 +39,10 @@ tree-grt:
 .PHONY: icg-probe
 icg-probe:
 	FLOW_HOME=$(FLOW_HOME) sta -no_init -exit scripts/analysis/icg_probe.tcl
+
+# Layers of the clock trunk's nets: guides and routed wires per layer
+# (TRUNK_STAGE=5_route, or 5_1_grt for the guides alone)
+TRUNK_STAGE ?= 5_route
+.PHONY: trunk-layers
+trunk-layers:
+	TRUNK_DB=$(FLOW_RESULTS)/$(TRUNK_STAGE).odb openroad -exit -no_init scripts/analysis/trunk_layers.tcl
