@@ -19,3 +19,10 @@ check-physical:
 # Damaged copies of the databases, which every check must fail
 check-physical-faults:
 	$(CHECK_ENV) CHECK_PLACED_DB=$(CHECK_PLACED_DB) tests/checks/check_physical_faults.sh
+
+# Every power and ground pin of the final database is on a supply net
+# (SUPPLY_DB names another database)
+SUPPLY_DB ?= $(CHECK_DB)
+.PHONY: check-supply
+check-supply:
+	SUPPLY_DB=$(SUPPLY_DB) openroad -exit -no_init scripts/check_supply_pins.tcl

@@ -31,7 +31,7 @@ PLACE_INPUTS = flow/scan_stitch.tcl flow/check_place.tcl
 CTS_INPUTS = flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/cts_finish.tcl constraints/flow.sdc
 GRT_INPUTS = flow/route.mk flow/grt_pre.tcl flow/grt_repair.tcl
 ROUTE_INPUTS = flow/route.mk flow/drt.mk
-FINAL_INPUTS = flow/route.mk flow/drt.mk flow/final_report_pre.tcl
+FINAL_INPUTS = flow/route.mk flow/drt.mk flow/final_report_pre.tcl flow/supply_pins.tcl
 
 synth:
 	@mkdir -p $(FLOW_WORK)
@@ -176,7 +176,7 @@ final-run:
 # the ECO runs again only when OLD's final views or the ECO's inputs
 # change.
 ECO_HOLD_MARGIN ?= 5
-ECO_INPUTS = flow/eco.tcl constraints/flow.sdc flow/route.mk flow/drt.mk flow/final_report_pre.tcl
+ECO_INPUTS = flow/eco.tcl constraints/flow.sdc flow/route.mk flow/drt.mk flow/final_report_pre.tcl flow/supply_pins.tcl
 ECO_SOURCE = $(FLOW_WORK)/results/asap7/rma_engine/$(ECO_FROM)
 .PHONY: eco eco-run
 eco:

@@ -25,20 +25,29 @@ foreach net [$block getNets] {
     $decoder begin $wire
     set op [$decoder next]
     set last ""
-    while {$op != 10} {
-      # 0: path, 1: junction, 2: short, 3: vwire, 4: point, 5: point_ext,
-      # 6: via, 7: tech via, 8: rect, 9: iterm, 10: end
-      if {$op == 0 || $op == 1 || $op == 2} {
+    # The decoder's codes are read from OpenDB by name; a code that is not
+    # one of them stops the script rather than being skipped.
+    set known [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+      $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT \
+      $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA \
+      $odb::dbWireDecoder_RECT $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM \
+      $odb::dbWireDecoder_RULE]
+    while {$op != $odb::dbWireDecoder_END_DECODE} {
+      if {[lsearch -exact $known $op] < 0} {
+        error "trunk layers: unknown wire code $op on [$net getName]"
+      }
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
         set layer [[$decoder getLayer] getName]
         set last ""
-      } elseif {$op == 4 || $op == 5} {
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
         set point [$decoder getPoint]
         if {$last ne ""} {
           set length [expr {(abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])) / double($dbu)}]
           dict set wires $layer [expr {[dict exists $wires $layer] ? [dict get $wires $layer] + $length : $length}]
         }
         set last $point
-      } elseif {$op == 6 || $op == 7} {
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        # the path goes on from the via on its other layer
         set layer [[$decoder getLayer] getName]
         set last [$decoder getPoint]
       }
