@@ -2,36 +2,41 @@
 #
 # make eco FLOW_VARIANT=NEW ECO_FROM=OLD copies OLD's final database to
 # NEW as 6_eco_start.odb and runs this script there through the flow's
-# run target. It extracts the routed wires, repairs hold at both corners
-# with the margin ECO_HOLD_MARGIN (ps), places only the new cells, routes
+# run target. It reads the routed wires' parasitics, repairs slew and setup, then
+# hold at both corners with the margin ECO_HOLD_MARGIN (ps), places only
+# the new cells, routes
 # the changed nets again and writes 6_1_fill.odb and 6_1_fill.sdc, from
 # which the flow's final report and GDS steps make NEW's final views.
-# Written and not yet run: no routed block had been finished when it was
-# committed.
+# Its first run (run 014, on v20) stopped with ORD-2018 in the timer
+# after the global-route estimate; that estimate is no longer used.
 source $::env(SCRIPTS_DIR)/load.tcl
+# the detailed placement padding, which the final stage's variables leave out
+set detail_pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 erase_non_stage_variables final
 load_design 6_eco_start.odb 6_eco_start.sdc
 set block [ord::get_db_block]
 
-# read constraints with the built tree
-set ::clock_tree_built 1
+# constraints with the built tree
+# load_design has read the source's final constraints, written with the
+# tree built. Reading the flow's SDC again on top of them and then the
+# SPEF stopped the timer with ORD-2018 (run 014), so it is not read again.
 set_propagated_clock [all_clocks]
-source $::env(FLOW_SDC)
 
-# extract the routed wires
-# The extraction rules have one corner; both timing corners read the
-# same parasitics, as the final report of the flow does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# read the routed wires' parasitics
+# The source's final report extracted them (6_final.spef, copied here as
+# 6_eco_start.spef). Extracting again in this session and writing the
+# SPEF is not needed; the extraction rules have one corner, so both timing
+# corners read the same file, as the flow's final report does.
 set spef $::env(RESULTS_DIR)/6_eco_start.spef
-write_spef $spef
 
 # start the incremental routing
-# New and changed nets are then estimated from global routes, and every
-# other net keeps its extracted wires.
+# Every net keeps its extracted wires, and the resizer estimates the nets
+# that it makes (it warns EST-0027). Calling estimate_parasitics here
+# stopped the timer on this routed database in incremental routing: a
+# segmentation fault with -global_routing and ORD-2018 with -placement
+# (run 014).
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -42,12 +47,14 @@ proc eco_report {when} {
     foreach delay {max min} {
       set failing [find_timing_paths -corner $corner -path_delay $delay \
         -slack_max 0.0 -group_path_count 1000000 -endpoint_path_count 1]
+      # one path for each path group: the worst is the least of them
       set worst [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1]
       if {![llength $worst]} {
         error "eco: no $delay path at $corner"
       }
+      set least [lindex [lsort -real [lmap path $worst {$path slack}]] 0]
       puts [format "eco: %-6s %-4s %-5s WNS %8.1f ps  %6d failing endpoints" $when $corner \
-        [dict get {max setup min hold} $delay] [sta::time_sta_ui [[lindex $worst 0] slack]] \
+        [dict get {max setup min hold} $delay] [sta::time_sta_ui $least] \
         [llength $failing]]
     }
   }
@@ -81,6 +88,19 @@ foreach net [$block getNets] {
   dict set net_state [$net getName] [net_pins $net]
 }
 
+# repair slew and setup
+# The fanout trees that placement's repair built can be over the slew
+# limit once routed (run 014: 128 pins at SS), and setup misses by a few
+# tens of ps on the routed block; both are repaired before hold, so that
+# hold repair sees the final data paths.
+if {[catch {repair_design} message]} {
+  puts "eco: design repair stopped: $message"
+}
+if {[catch {repair_timing -setup -setup_margin 0 -skip_last_gasp} message]} {
+  puts "eco: setup repair stopped: $message"
+}
+eco_report after_setup
+
 # repair hold
 # The HB delay cells are freed, as after the tree (flow/cts_finish.tcl).
 foreach cell [get_lib_cells */HB*xp67_ASAP7_75t_*] {
@@ -90,6 +110,7 @@ set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN)
 if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 5} message]} {
   puts "eco: hold repair stopped: $message"
 }
+eco_report after_hold
 
 # place the new cells only
 foreach inst [$block getInsts] {
@@ -97,9 +118,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -global -left $detail_pad -right $detail_pad
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -190,6 +190,7 @@ eco-run:
 	rm -f $(FLOW_RESULTS)/6_*
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_2_yosys.sdc $(FLOW_RESULTS)/
 	cp $(ECO_SOURCE)/6_final.odb $(FLOW_RESULTS)/6_eco_start.odb
+	cp $(ECO_SOURCE)/6_final.spef $(FLOW_RESULTS)/6_eco_start.spef
 	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_eco_start.sdc
 	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)

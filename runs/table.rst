@@ -137,3 +137,18 @@ is not yet repaired. Area is the standard cells without taps.
      - not measured
      - not routed
      - 16,378
+   * - :doc:`014 <014-route-convergence>`
+     - the layout of ``v20`` (``v19``'s tree with the trunk rule at default
+       widths and double spacing) rebuilt from an empty build folder
+       through detailed routing, filler and GDS (2 hours 38 minutes), and
+       the whole ``signoff`` run on it; layer derates (``v21`` to ``v24``)
+       and padding (``v23``, ``v25``) at global routing
+     - -33.8 at sign-off (167 endpoints, SS); -5.9 after repair at global
+       routing
+     - -1,880 at sign-off
+     - -26.7 at sign-off in func mode, -28.7 in shift mode (FF); -22.4 at
+       global routing
+     - 0, 28.42% (``v20``); 0, 35.38% with the regional derates (``v24``)
+     - 0 router violations after nine rounds in 93 minutes on 12 threads
+       (``v20``); the deck and the trace of the wires find nothing
+     - 18,200.4

@@ -30,6 +30,15 @@ echo "write_verilog -noattr $out_dir/cells.v" >> "$script"
 echo "scan cells: reading $(grep -c read_liberty "$script") libraries"
 yosys -q "$script"
 
+# Add the clock gates of the low and super-low thresholds
+# tb/models/icg_cells.v models the RVT gates; the others behave alike, so
+# their models are the RVT ones renamed. The gate copies of the clock tree
+# are ICGx4_ASAP7_75t_SL (run 014).
+for vt in L SL; do
+  sed -n '/^module ICG/,/^endmodule/p' tb/models/icg_cells.v |
+    sed "s/^module \(ICG[A-Za-z0-9]*\)_ASAP7_75t_R (/module \1_ASAP7_75t_$vt (/" >> "$out_dir/cells.v"
+done
+
 # Add the physical-only cells: taps, and the filler and decap cells of a
 # final database
 physical_cells=""

@@ -8,34 +8,25 @@ retires each descriptor in order, writes a completion entry and raises MSI-X. Th
 block is a flat strip with seven SRAM macros between the host-side controller
 (south) and the fabric-side controller (north).
 
-![Cells of run 008 (v8, the present floorplan) after placement](runs/008-placement-v8.png)
+![Final GDS of run 014 (v20), drawn with the kit's layer colours](runs/014-final-gds-v20.png)
 
-The block is **not signed off**. Run 010 took it for the first time through
-detailed routing, filler, the final views and GDS (`v13`), and ran the whole
-`signoff` command on the result in modes `func` and `shift` at SS, TT and FF
-(2 hours 11 minutes): SIGNOFF FAIL, 20 checks passed and 9 failed; every
-failing item is listed in `signoff/pending` with its figure, and in run 010.
-Detailed routing ran its first round only and left 54,231 violations, and the
-clock tree (about 900 ps of insertion, over 200 ps of skew) left setup 236.7 ps
-short at SS and hold 115.0 ps short at FF. Run 011 took the frozen RTL through
-global routing (`v16`, `v17`) with run 010's fixes; no detailed route of it
-exists.
-
-Run 012 rebuilt the clock tree to the revised clock plan, after a review of
-the plan by a reviewer who had no part in it (the design review, CR-1 to
-CR-12): eight taps a clock, inverter stages of at most 53 um on M6 under a
-spaced rule, clock gates copied per tap band and driving their own leaf
-buffers, and the clock pins at the north end of the west edge. It also widened
-the scan ports to 24 chains of at most 951 flops. The trunk is balanced (its
-taps within about 1 ps of each other), but insertion still misses in all
-three designs below the taps: the best (`v19`) puts its latest balance group
-at 490.9 ps at SS on global-route parasitics against 350 ps, because the
-trunk takes 192 ps to the taps (plan: 170), a gated register sits about
-100 ps below its tap, and the balance pads every group to the latest.
-`v19` routed globally without overflow, with setup at -12.9 ps (SS) and hold
-at -18.5 ps (FF) after the repair there, the best so far (run 012).
-CI now takes about 19 minutes (run 013), every mutant is caught (30 of 30),
-and the own check times every scan flop in shift mode.
+The block is **not signed off**. Run 014 rebuilt the present layout
+(`v20`) from an empty build folder through detailed routing, filler and GDS
+in 2 hours 38 minutes, and ran the whole `signoff` command on it in modes
+`func` and `shift` at SS, TT and FF (45.6 minutes, with `--record`):
+SIGNOFF FAIL, 20 checks passed. Detailed routing converged (no violation
+after nine rounds, 93 minutes on 12 threads), and `routing`, `drc` and
+`lvs` now pass apart from their old pending rows, which are removed. What
+still fails: setup by 33.8 ps at SS on 167 endpoints and hold by 28.7 ps
+at FF on 61 (`slack`), slew on 128 pins of two fanout trees
+(`electrical`), clock slew up to 164.4 ps at TT on 16 register clock pins
+(`clocks`), the drop on VSS at 3.08% against 3% (`ir`), and the supply
+pins of the 117 clock trunk cells, which the final stage now connects
+(`grid`; passes on `v20f`, the same route with the fixed final stage).
+The clock tree still misses its insertion limit (517.2 ps at SS against
+350) and `core_clk`'s skew limit (93.7 ps against 80). The hold ECO on
+the routed database (`make eco`) has not yet run through: it stops in the
+timer (ORD-2018, run 014).
 
 The RTL is frozen at commit 9308882, with a die of 424.44 x 107.73 um and a core
 of 422.28 x 105.57 um (see the floorplan section of the specification). Two
@@ -55,20 +46,20 @@ needs a reason from a report, a review or a failing test.
 | completion header at the pins to its first beat in the buffer | at most 5 core cycles | 5 cycles | `make latency`, 73ef5e2 |
 | mutants caught | 85% of 30, 70% of 20 | 100% (30 of 30; 29 of 30 without the extra shift run, which a release does not count) and 100% (20 of 20) | `signoff --only mutants`, d3f9f3a |
 | RTL coverage, in CI | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage`, d3f9f3a |
-| size | about 50,000 cells (estimate) | 106,550 instances synthesized, 134,251 standard cells in the final database (fill, taps and macros aside) | runs 003, 010 (`v13`) |
+| size | about 50,000 cells (estimate) | 106,267 instances synthesized, 127,063 standard cells in the final database (fill, taps and macros aside) | run 014 (`v20`) |
 | utilization at the floorplan and aspect | 54%, 4:1 | 52.9%, 4.00 | `make check-physical`, run 010 (`v13`) |
-| SLVT share of cells | at most 25% | 11.9% in the final database | `make check-physical`, run 010 (`v13`) |
+| SLVT share of cells | at most 25% | 13.8% in the final database | `make check-physical`, run 014 (`v20`) |
 | scan chains of at most 1,000 flops, 24 chains | 1,000 | 911 on `core_clk` (22 chains of 894 to 911), 951 on `half_clk` (950 and 951); the shift simulation passes on all 24 chains of the placed netlist | `make check-floorplan`, `make scan-shift`, variant `s24` placed, e14d5e0 |
-| insertion delay, slow corner | at most 350 ps | `core_clk` 901.4 ps, `half_clk` 810.0 ps, `scan_clk` 885.3 ps (own check, routed and extracted) (open); revised tree: latest balance group at 490.9 ps on global-route parasitics, best of three designs (`v19`) (open) | runs 010 (`v13`), 012 (`v19`, e0e63a6) |
-| skew within a domain, slow corner | at most 80 ps | `core_clk` 203.4 ps, `half_clk` 119.8 ps, `scan_clk` 195.6 ps (own check, routed and extracted) (open); revised tree: group means 53.8 ps apart on global-route parasitics (`v19`) | runs 010 (`v13`), 012 (`v19`) |
-| skew between the domains at crossing registers | at most 80 ps | -99.4 to 86.4 ps at SS over 3,008 pairs (own check, routed and extracted) (open) | run 010 (`v13`) |
+| insertion delay, slow corner | at most 350 ps | `core_clk` 517.2 ps, `half_clk` 469.2 ps, `scan_clk` 542.6 ps (own check, routed and extracted) (open) | run 014 (`v20`) |
+| skew within a domain, slow corner | at most 80 ps | `core_clk` 93.7 ps (open), `half_clk` 30.4 ps, `scan_clk` 93.7 ps (open) (own check, routed and extracted) | run 014 (`v20`) |
+| skew between the domains at crossing registers | at most 80 ps | -22.6 to 28.1 ps at SS over 2,987 pairs (own check, routed and extracted) | run 014 (`v20`) |
 | setup after the tree, slow corner | 0 ps at sign-off | -0.9 ps on 6 endpoints (`core_clk`), +6.1 ps (`half_clk`), flow constraints, placement estimates (`v19`) | run 012, e0e63a6 |
 | hold after the tree | 0 ps at sign-off | -12.3 ps on 13 endpoints (`core_clk`, FF) after repair with 14,889 hold buffers (1,519.3 um2), placement estimates (`v19`) | run 012, e0e63a6 |
-| hold buffers and delay cells | under 10% of cell area | 9.68% (1,842.0 of 19,024.1 um2) | `make check-physical`, run 010 (`v13`) |
-| global routing overflow | none | 0, 28.40% of the resources used (`v19`); 0, 28.79% (`v18`) | run 012, e0e63a6 |
-| setup and hold with global-route parasitics | 0 ps at sign-off | after repair there: setup -12.9 ps on 58 endpoints (SS), hold -18.5 ps on 16 endpoints (FF) (`v19`); -34.7 and -162.0 ps (`v18`); -20.2 and -101.3 ps (`v17`) | `make grt-timing`, runs 011 and 012, e0e63a6 |
-| detailed routing | no violation | 54,231 violations after the first round, the only one run (`v13`); 53,647 (`v8`) | runs 009, 010 |
-| setup and hold at sign-off in both modes, slew, DRC, LVS, IR, power | `signoff` | SIGNOFF FAIL (20 passed, 9 failed): setup -236.7 ps (SS), hold -115.0 ps (FF), 530 slew misses, DRC and LVS fail on routing errors and grid vias, VSS drop 3.09%; power 89.3 mW, passes | run 010 (`v13`) |
+| hold buffers and delay cells | under 10% of cell area | 9.39% (1,709.8 of 18,200.4 um2) | `make check-physical`, run 014 (`v20`) |
+| global routing overflow | none | 0, 28.42% of the resources used (`v20`) | runs 012, 014 |
+| setup and hold with global-route parasitics | 0 ps at sign-off | after repair there: setup -5.9 ps (SS), hold -22.4 ps (FF) (`v20`); -12.9 and -18.5 ps (`v19`) | `make grt-timing`, runs 012 and 014 |
+| detailed routing | no violation | 0 after nine rounds, 93 minutes on 12 threads, peak 43.8 GB (aim: 40 GB) (`v20`) | run 014 |
+| setup and hold at sign-off in both modes, slew, DRC, LVS, IR, power | `signoff` | SIGNOFF FAIL (20 passed): setup -33.8 ps (SS), hold -28.7 ps (FF), 128 slew misses, clock slew 164.4 ps at TT, VSS drop 3.08% (`v20f`), grid on the trunk cells' supply pins (fixed in `v20f`); DRC, LVS and routing pass; power 85.5 mW, passes | run 014 (`v20`, `v20f`) |
 
 ## Status
 
@@ -76,62 +67,53 @@ Closed: the full-size RTL (64 tags, seven macros) passes its five bench runs
 under `signoff`, with coverage and mutants above their bars, and coverage runs
 in CI. The protocol models pass with their seeded faults caught. Every macro
 stands upright with its pins facing its logic, and the router reaches all of
-them (DR-20). In the whole `signoff` run of run 010 on the routed block these
-checks passed: lock, design, bench, coverage, mutants, gatesim (synthesized
-and final netlist), size, equiv, structure, crossings, placement, grid, macros,
-power, corners, parasitics, sdc, constrained, exceptions and goals. A shift simulation passed through all 16 chains
-of that final netlist. The 24 chains of the placed variant `s24` hold at most
+them (DR-20). In the whole `signoff` run of run 014 on the routed block
+(`v20`) these checks passed: lock, design, bench, coverage, mutants, gatesim
+(synthesized and final netlist), size, equiv, structure, crossings, rtl,
+placement, macros, power, corners, parasitics, sdc, constrained,
+exceptions and goals; routing, DRC and LVS found nothing (each failed
+only on its old pending row, now removed), and the skew
+between the domains at crossing registers is within 28.1 ps. Detailed
+routing converges in one session. The 24 chains of the placed variant `s24` hold at most
 951 flops each, and the shift and four-state simulations pass on its netlist.
-The hand-off views of `v13` were written and read back
-(`make handoff`, `make handoff-check`: HANDOFF CHECK PASS). The own physical
+On `v20f`'s final netlist the shift simulation passes on all 24 chains
+(910 to 951 flops) and the four-state simulation passes, and its hand-off
+views were written and read back (`make handoff`, `make handoff-check`:
+HANDOFF CHECK PASS, run 014). The own physical
 checks, the hand-off views and `make signoff` are written, each check with a
 fault target that has been seen to fail.
 
 Open, each with its figure in `signoff/pending` where a check measures it
-(run 010, `v13`, unless another run is named):
+(run 014, `v20`, unless another run is named):
 
-- Detailed routing has run one round only (65 minutes on 14 threads) and
-  leaves 54,231 violations spread along the strip, about 3,300 of them at the
-  via stacks of the M9 straps; `routing`, `drc` and `lvs` fail on them (36,222
-  markers, 17 of 20 deck rule groups, 2,871 shorts). A whole route (`v15`,
-  run 011) was stopped in its second round, which would have taken about two
-  hours. Deeper derating of M2 and M3 at global routing did not converge
-  (`v12`). The first round of `v19`'s detailed route ran in run 012; no
-  detailed route of the present RTL has converged yet.
-- The clock tree misses its insertion limit. Routed (run 010), insertion is
-  901.4 ps (`core_clk`) and skew 203.4 ps at SS against 350 and 80 ps, and
-  the skew between the domains at crossing registers spans -99.4 to 86.4 ps.
-  Three designs of the revised tree (run 012) miss it too; the best (`v19`)
-  puts its latest balance group at 490.9 ps at SS on global-route
-  parasitics, because the trunk takes 192 ps to the taps (plan: 170), a
-  gated register sits about 100 ps below its tap, and the balance pads every
-  group to the latest, 54 ps above the earliest. It stands, with this cause
-  in `signoff/pending`.
-  Setup misses by 236.7 ps at SS and hold by 115.0 ps at FF on run 010's
-  routed block (`slack`); `v19` is at -12.9 and -18.5 ps at global routing.
-  The hold ECO stage (`make eco`) has not been run.
-- `v19`'s first detailed-route round left 72,501 violations, among them
-  21,882 from the trunk rule's widths, which the kit's width tables do not
-  allow; the rule now doubles the spacing at the default widths (`v20`, not
-  yet routed).
-- Slew misses on 530 pins at SS, most on the SE and ENA pins of the clock gate
-  copies, whose nets were not buffered again (`electrical`); repair_design now
-  runs after the tree, not yet through routing (`v14`). The static drop on VSS
-  is 3.09% against 3% (`ir`).
-- `clocks` fails on port skew (42 port registers up to 89.9 ps from the mean
-  against 47.1 ps) and on clock slew at 52 pins; the `scan_clk` port has no
-  buffer; the grid's via stacks to M9 break the deck's V4 to V6 spacing
-  (3,847 errors on V6); `record` has no row in `runs/signoff.csv` yet.
-- The four-state reset simulation of run 010's final netlist left
-  `scan_out[1]` unknown after reset in functional mode (DR-12). Chains now
-  end on control registers, and it passes on `v16`'s placed netlist; a final
-  netlist of `v16` does not exist yet.
-- The grid's via spacing passes the deck on `v16`'s placed block (95 of
-  473 windows); the M7 width error found there is fixed in `v17` and not
-  yet judged. The drop on VSS and the `scan_clk` buffer are fixed in the
-  layout and not yet judged by `signoff` (ir needs a routed block).
-- The layouts up to `v17` have 16 chains of up to 1,432 flops. From `v18`
-  (run 012) the layouts have the 24 chains; none of them is routed yet.
+- The clock tree misses its insertion limit: 517.2 ps at SS on `core_clk`
+  (469.2 on `half_clk`, 542.6 on `scan_clk`) against 350 ps, and `core_clk`
+  spreads 93.7 ps against 80. The port, the root mux and the trunk take
+  259 to 264 ps to the tap outputs (plan: 170). The latest registers
+  (`u_reasm/write_tag`) and the 16 clock pins over the slew limit are
+  driven by leaf buffers of the gate copies 75 to 90 um away, across the
+  back-to-back bank pair. It stands, with this cause in `signoff/pending`;
+  the best of three designs (run 012), and the limit does not move.
+- Setup misses by 33.8 ps at SS on 167 endpoints (`u_reasm` into the
+  compare chain of `u_get_release`), and hold by 26.7 ps at FF in func
+  mode and 28.7 ps in shift mode, the worst from the `scan_in` ports. The
+  ECO on the routed database (`make eco`, now with slew and setup repair
+  before hold) stops in the timer with ORD-2018 or a segmentation fault
+  wherever it estimated parasitics (run 014); it has not yet routed a
+  change.
+- Slew is over 0.32 ns on 128 pins at SS, all on two fanout trees that
+  placement's repair built in `u_put_release` (95 and 118 pins).
+- The static drop on VSS is 3.08% against 3% at the tag context macro
+  (`v20f`).
+- Detailed routing needs 43.8 GB at its peak on 12 threads, over the 40 GB
+  that the closure aims at; it took 3 hours 2 minutes in an earlier session
+  where other flow runs shared the cores, and 93 minutes alone.
+- `make signoff` has not yet been run in one go from a clean checkout. Run
+  014 ran its parts one after another in one session: the flow from an
+  empty build folder (2 hours 38 minutes), the whole `signoff` run (45.6
+  minutes), the own physical checks, the scan and four-state simulations
+  and the hand-off views (15.9 minutes). Release 1.0 has not been made,
+  because the block is not signed off.
 - OpenSTA passes no rising edge through a clock gate whose SE is held at 1
   by case analysis, so the own check holds the scan flops' SE pins at 1 in
   shift mode instead of the `scan_en` port and then times all 21,913 scan
