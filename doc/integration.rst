@@ -43,7 +43,8 @@ channels (``aw``, ``w``, ``b``), ``core_rst_n``, ``half_rst_n``, ``scan_en``,
 north end since run 012, where both clock trunks start (in ``v18``,
 ``core_clk`` at y = 105.07 um, ``half_clk`` at 105.73 um and ``scan_clk`` at
 106.32 um). Up to run 011 they lay with the resets near the middle of the
-edge, as they do in the only hand-off views written so far (run 010).
+edge, as they do in the hand-off views of run 010. The hand-off views of
+run 014 (``v20f``) have them at the north end.
 
 Clocks
 ------
@@ -61,7 +62,7 @@ and without exceptions. A crossing gets one core period for setup and zero
 cycles for hold. The constraints put both rising edges at time 0 on their pins
 with 10 ps of hold uncertainty. An offset that the chip adds between the two
 pins is therefore not covered, and it comes straight off the margin of the
-crossing registers (3,008 pairs in run 010). You must deliver each rising edge
+crossing registers (2,987 pairs in run 014). You must deliver each rising edge
 of ``half_clk`` together with a rising edge of ``core_clk`` at the pins. Which
 core edge it is does not matter, because the core side learns the phase from
 a flop in the half domain. The block declares no generated clock, so you can
@@ -72,23 +73,27 @@ each clock must do in each mode is given under Scan. Change ``test_mode`` only
 while the clocks are stopped.
 
 None of the figures below is signed off, and insertion misses the
-specification's 350 ps in each layout so far. The routed figures are from run
-010 (``v13``, routed and extracted). The revised tree of run 012 has only
-estimates, from placement in trial t6 and from global routing in trial t3,
-made with the clock pins still mid-edge, which adds about 30 ps.
+specification's 350 ps in each layout so far. The figures are the own
+check's on routed and extracted layouts: run 010 (``v13``, the first tree)
+and run 014 (``v20``, the revised tree of run 012 with its clock pins at the
+north end).
 
-==========================================  =============  ============================  =====
-Figure at SS (ps)                           Run 010        Run 012 (estimate)            Limit
-==========================================  =============  ============================  =====
-latest ``core_clk`` arrival                 901.4          584.1 (t6), 573.9 (t3)        350
-latest ``half_clk`` arrival                 810.0          not given                     350
-latest ``scan_clk`` arrival, shift          885.3          not given                     350
-skew within ``core_clk``                    203.4          group means 41.3 apart (t3)   80
-skew within ``half_clk``                    119.8          not given                     80
-skew within ``scan_clk``, shift             195.6          not given                     80
-crossing registers, capture less launch     -99.4 to 86.4  not given                     80
-``core_clk`` port registers from the mean   89.9           not given                     47.1
-==========================================  =============  ============================  =====
+==========================================  =============  =============  =====
+Figure at SS (ps)                           Run 010        Run 014        Limit
+==========================================  =============  =============  =====
+latest ``core_clk`` arrival                 901.4          517.2          350
+latest ``half_clk`` arrival                 810.0          469.2          350
+latest ``scan_clk`` arrival, shift          885.3          542.6          350
+skew within ``core_clk``                    203.4          93.7           80
+skew within ``half_clk``                    119.8          30.4           80
+skew within ``scan_clk``, shift             195.6          93.7           80
+crossing registers, capture less launch     -99.4 to 86.4  -22.6 to 28.1  80
+``core_clk`` port registers from the mean   89.9           within limit   47.1
+==========================================  =============  =============  =====
+
+The mean clock arrival that sign-off reports for run 014 at SS is 408.8 ps
+on ``core_clk``, 409.9 ps on ``half_clk`` and 432.7 ps on ``scan_clk`` in
+shift mode.
 
 Resets
 ------
@@ -196,8 +201,8 @@ lie is not given in the repository.
 Figure                      Value                                                 Source
 ==========================  ====================================================  =================
 current in each rail        about 150 mA at 95 mW and 0.63 V (estimate)           specification
-power on the workload       89.3 mW (estimate)                                    sign-off, run 010
-static drop                 ``VDD`` within 3%, ``VSS`` 3.09% (21.6 mV at the      sign-off, run 010
+power on the workload       85.5 mW (estimate)                                    sign-off, run 014
+static drop                 ``VDD`` within 3%, ``VSS`` 3.08% (21.6 mV at the      sign-off, run 014
                             tag context) against 3%, open (estimate)
 drop fed at each strap, SS  ``VDD`` 1.79%, ``VSS`` 3.44% at 91.2 mW (estimate)    flow, run 010
 ==========================  ====================================================  =================
@@ -222,44 +227,39 @@ outline.
 Sign-off state
 --------------
 
-No corner is signed off. The whole ``signoff`` command ran once, in run 010,
-on ``v13`` (16 scan chains, RTL before the last freeze) in modes ``func`` and
-``shift`` at SS (0.63 V, 100 C), TT and FF. It gave SIGNOFF FAIL, with 20
-checks passed and 9 failed. Setup missed by 236.7 ps at SS and hold by
-115.0 ps at FF.
+No corner is signed off. The whole ``signoff`` command ran on the present
+RTL in run 014, on ``v20`` (24 scan chains) in modes ``func`` and ``shift``
+at SS (0.63 V, 100 C), TT and FF. It gave SIGNOFF FAIL with 20 checks
+passed. Setup missed by 33.8 ps at SS and hold by 28.7 ps at FF; routing,
+DRC and LVS found nothing. Its drop figure is from ``v20f``, the same route
+whose final stage connects the supply pins of the clock trunk's cells.
 
 ``make handoff`` wrote LEF, netlists, Liberty and SPEF for the three corners
-and the SDC of both modes from ``v13``, and ``make handoff-check`` read them
-back with 2,277 ports. These views are of a block that fails sign-off and has
-the old scan ports and clock pins. Their Liberty uses the macros' typical view
-at each corner and their SPEF one RC corner for all three, which makes the
-macro arcs estimates. No views of the present RTL (2,293 ports) have been written.
+and the SDC of both modes from ``v20f``, and ``make handoff-check`` read them
+back (run 014). These views are of a block that fails sign-off. Their
+Liberty uses the macros' typical view at each corner and their SPEF one RC
+corner for all three, which makes the macro arcs estimates.
 
 What was not checked
 --------------------
 
 The failing sign-off items stand in ``signoff/pending`` with their figures.
 
-- Detailed routing ran one round only (run 010) and left 54,231 violations.
-  The routing, DRC and LVS checks fail on them, with 2,871 shorts. No detailed
-  route of the present RTL exists.
-- Setup, hold, output hold (-5.8 ps at FF on 26 outputs), slew (530 pins at
-  SS) and capacitance (one hold buffer) miss in run 010. The hold ECO has not
-  been run.
-- Insertion delay, skew, crossing skew, port skew and clock slew miss their
-  limits (see Clocks). The revised tree has no routed figures.
-- Hold by class misses at FF in run 010, by 43.1 ps across domains, 62.6 ps
-  at the macro pins (estimate), 54.5 ps on scan inputs in shift mode (with
-  5,818 of 21,925 timed) and 115.0 ps on other paths.
+- Setup (-33.8 ps at SS on 167 endpoints), hold (-28.7 ps at FF), slew (128
+  pins at SS on two fanout trees) and clock slew (164.4 ps at TT on 16
+  register clock pins) miss in run 014. The hold ECO has not yet routed a
+  change.
+- Insertion delay and the skew of ``core_clk`` and ``scan_clk`` miss their
+  limits (see Clocks).
+- Hold by class misses at FF in run 014, by 1.5 ps across domains on one
+  endpoint, 0.6 ps at the macro pins (estimate), 25.8 ps on scan inputs
+  from the ``scan_in`` ports in shift mode (all 21,913 timed) and 13.9 ps on
+  other paths.
 - In shift mode the timer passes no rising edge through a clock gate while
-  ``scan_en`` is held at 1. The project's own check works around this, and
-  whether sign-off times those registers has not been seen.
-- The ``VSS`` drop fix and the ``scan_clk`` port buffer (run 011) and the M7
-  width fix of the macro via stacks are in the layout, not yet judged on a
-  routed block.
-- The 24 chains have been placed (``s24``, and ``v18`` in run 012, in
-  progress). No tree, routing or port timing of them is recorded, and capture
-  mode is not covered.
+  ``scan_en`` is held at 1. The project's own check works around this by
+  holding the scan flops' SE pins at 1, and whether sign-off times those
+  registers has not been seen.
+- The ``VSS`` drop is 3.08% against 3%.
+- Capture mode is not covered by the scan checks.
 - The hand-off check looks for obstructions on M1 to M7 only and does not
   check that they cover the whole outline.
-- ``runs/signoff.csv`` has no row, because no sign-off run was recorded.
