@@ -10,8 +10,15 @@
 # Its first run (run 014, on v20) stopped with ORD-2018 in the timer
 # after the global-route estimate; that estimate is no longer used.
 source $::env(SCRIPTS_DIR)/load.tcl
-# the detailed placement padding, which the final stage's variables leave out
+# Settings of earlier stages, which the final stage's variables leave out:
+# the detailed placement padding, the filler cells and the router's last
+# round (the router's default when the flow gives none).
 set detail_pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set fill_cells $::env(FILL_CELLS)
+set route_end_args {}
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  set route_end_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+}
 erase_non_stage_variables final
 load_design 6_eco_start.odb 6_eco_start.sdc
 set block [ord::get_db_block]
@@ -35,6 +42,9 @@ set spef $::env(RESULTS_DIR)/6_eco_start.spef
 # stopped the timer on this routed database in incremental routing: a
 # segmentation fault with -global_routing and ORD-2018 with -placement
 # (run 014).
+# The routing layers are set here for both routers (the detailed router
+# refuses its own layer options, DRT-0509 in run 014).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 remove_fillers
 global_route -start_incremental
 foreach corner {slow fast} {
@@ -112,9 +122,14 @@ if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 5} mess
 }
 eco_report after_hold
 
-# place the new cells only
+# place the new and resized cells only
+# A cell that the repair resized keeps its place but may now overlap its
+# neighbour (DPL-0033 in run 014, after setup repair upsized cells), so
+# only cells with their old master are locked.
 foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [$inst getPlacementStatus] ne "LOCKED" &&
+      [lindex [dict get $cell_state $name] 2] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -163,14 +178,15 @@ puts "eco: [dict size $changed] nets changed, wires taken up on $taken"
 # route the changed nets
 global_route -end_incremental
 global_connect
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_end_args]
 if {[catch {detailed_route {*}$route_args} message]} {
   # A routed block can stop with DRT-1231 on nets that were not touched.
   # Then every signal wire is taken up and the block routed again from
   # its global routes.
   puts "eco: detailed routing stopped: $message"
+  if {![string match *DRT-1231* $message]} {
+    error "eco: detailed routing failed: $message"
+  }
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -183,7 +199,7 @@ if {![design_is_routed]} {
 }
 
 # fill and write
-filler_placement $::env(FILL_CELLS)
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

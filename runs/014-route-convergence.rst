@@ -346,6 +346,43 @@ passes on ``v20f``, a copy of ``v20`` whose final stage was run again with
 the hook (same route, 6 minutes). The flow's own drop report of ``v20f``
 gives 2.54% (``6_report.log``).
 
+The ECO on the routed database
+------------------------------
+
+``make eco FLOW_VARIANT=v20e ECO_FROM=v20f`` ran for the first time here,
+and stopped six times before it reached the router, each time on a cause
+that flow/eco.tcl now avoids:
+
+- ORD-2018 in the timer after its own extraction and SPEF, with the flow's
+  SDC read on top of the final constraints; then a segmentation fault
+  (``estimate_parasitics -global_routing``) and ORD-2018 again
+  (``estimate_parasitics -placement``). A probe session on ``v20f``
+  (load, the flow's SDC again, ``read_spef``, ``report_worst_slack``)
+  stopped with ORD-2018 as well, and the same session without the second
+  SDC and with ``remove_fillers`` timed cleanly. The ECO now reads the
+  source's extracted 6_final.spef on the final constraints alone and
+  calls no estimate.
+- DPL-0033 after setup repair had upsized 19 cells in place: the ECO
+  locked every old cell, resized ones too. Only cells with their old
+  master are locked now.
+- Three settings of earlier stages that the final stage's variables erase
+  (detailed-placement padding, filler cells, the router's last round) are
+  now read before the erase.
+
+Its timing before and after the repairs, with the flow's constraints and
+the extracted SPEF at both corners (``6_eco.log``)::
+
+   eco: before       slow setup WNS  -33.8 ps  167 failing endpoints
+   eco: before       fast hold  WNS  -34.8 ps  105 failing endpoints
+   eco: after_setup  slow setup WNS    0.3 ps    0 failing endpoints
+   eco: after_hold   slow hold  WNS   -8.3 ps    3 failing endpoints
+   eco: after_hold   fast hold  WNS  -34.8 ps   25 failing endpoints
+
+repair_design buffered 7 nets over the slew limit, setup repair resized
+100 cells (19 up, 81 by threshold), and hold repair inserted 107 buffers
+and left 25 endpoints (RSZ-0064). The first runs printed the first path
+group's slack as the worst; the lines above are from the corrected report.
+
 What failed or was not run
 --------------------------
 
