@@ -216,6 +216,22 @@ rules on the register-buffer nets). Two gate-buffer nets,
 ``core_clk_tap4_gates6_out`` and ``core_clk_tap5_gates0_out``, run partly
 on M4 and M5 (82 and 67 um).
 
+After detailed routing (``make trunk-layers FLOW_VARIANT=v20``, routed
+wires of 5_route.odb in um, each path segment counted by its length)::
+
+   nets                           count  M2   M3   M4   M5   M6     M7
+   trunk stages, root to taps     42     0    8    56   32   1,968  816
+   gate buffers below the taps    54     70   108  146  173  1,319  683
+   register buffers below taps    21     3    3    6    1    62     39
+
+The trunk stages keep 97% of their wire on M6 and M7; what lies below is
+the climb from the cells' pins (a few um a net, 96 um in all). Of the gate
+buffers' nets, ``core_clk_tap4_gates6_out`` keeps 81 um below M6, as its
+guides did. The first version of the script looped on the wire decoder's
+end code (it read the code as 10, which is BTERM) and then stopped on an
+unknown code (11, RULE); it now reads the codes by name and stops on any
+code it does not know.
+
 Whole sign-off of ``v20``
 -------------------------
 
@@ -380,7 +396,8 @@ the extracted SPEF at both corners (``6_eco.log``)::
 
 repair_design buffered 7 nets over the slew limit, setup repair resized
 100 cells (19 up, 81 by threshold), and hold repair inserted 107 buffers
-and left 25 endpoints (RSZ-0064). The first runs printed the first path
+and left 25 endpoints (RSZ-0064); 156 cells were added in all, and the
+wires of 393 of the 549 changed nets were taken up. The first runs printed the first path
 group's slack as the worst; the lines above are from the corrected report.
 
 What failed or was not run
@@ -389,3 +406,19 @@ What failed or was not run
 - ``v21`` and ``v22`` were stopped before the end of global routing, and
   ``v24`` after its congestion report.
 - ``v23`` failed in the tree stage (DPL-0033, above).
+- ``v24`` (regional derates) and ``v25`` (padding at detailed placement)
+  were not routed, so whether either shortens the detailed route or lowers
+  its memory is not known.
+- The detailed route's peak (43.8 GB at 12 threads) was not measured at a
+  lower thread count.
+- ``make signoff`` was not run in one go; its parts were run one after
+  another as described above. The own checks ran on ``v20``, whose final
+  database lacks the trunk cells' supply connections; these touch no
+  timing figure. ``signoff`` was not run on ``v20f`` apart from ``grid``
+  and ``ir``.
+- The ECO's detailed route did not finish before the session's work had to
+  land, and was stopped. Its router's first round covered the whole die,
+  as in a full route, though only 393 nets had lost their wires and 156
+  cells were new: 43.3 GB and half the die after 13.8 minutes on 8
+  threads, with 735 violations so far. No final database of ``v20e``
+  exists, so nothing of the ECO is judged by ``signoff``.

@@ -24,9 +24,11 @@ at FF on 61 (`slack`), slew on 128 pins of two fanout trees
 pins of the 117 clock trunk cells, which the final stage now connects
 (`grid`; passes on `v20f`, the same route with the fixed final stage).
 The clock tree still misses its insertion limit (517.2 ps at SS against
-350) and `core_clk`'s skew limit (93.7 ps against 80). The hold ECO on
-the routed database (`make eco`) has not yet run through: it stops in the
-timer (ORD-2018, run 014).
+350) and `core_clk`'s skew limit (93.7 ps against 80). The ECO on
+the routed database (`make eco`) ran for the first time: after six fixes
+to its script it repairs setup to +0.3 ps in its own timing and leaves 25
+hold endpoints at FF, and it reached the detailed router, but has no
+finished, signed-off result yet (run 014).
 
 The RTL is frozen at commit 9308882, with a die of 424.44 x 107.73 um and a core
 of 422.28 x 105.57 um (see the floorplan section of the specification). Two
@@ -97,10 +99,10 @@ Open, each with its figure in `signoff/pending` where a check measures it
 - Setup misses by 33.8 ps at SS on 167 endpoints (`u_reasm` into the
   compare chain of `u_get_release`), and hold by 26.7 ps at FF in func
   mode and 28.7 ps in shift mode, the worst from the `scan_in` ports. The
-  ECO on the routed database (`make eco`, now with slew and setup repair
-  before hold) stops in the timer with ORD-2018 or a segmentation fault
-  wherever it estimated parasitics (run 014); it has not yet routed a
-  change.
+  ECO on the routed database (`make eco`, with slew and setup repair before
+  hold) resized 100 cells and added 156 (107 hold buffers among them) in its
+  first whole pass of repair, leaving 25 hold endpoints at FF unrepaired (RSZ-0064); its
+  route and final views are not yet judged by `signoff` (run 014).
 - Slew is over 0.32 ns on 128 pins at SS, all on two fanout trees that
   placement's repair built in `u_put_release` (95 and 118 pins).
 - The static drop on VSS is 3.08% against 3% at the tag context macro
@@ -198,7 +200,9 @@ flow, whose global placement is timing-driven.
 | `make picture-congestion` | the global router's overflow over the core and macros (`CONGESTION_REPORT=...`) |
 | `make picture-drc` | the detailed router's violations over the core and macros, with counts by type, layer and slice (`DRC_REPORT=...`) |
 | `make placed-gds` | a GDS of a placed block (cells, macros and grid, no signal wires) as variant `X-placed`, for judging the grid with `signoff run --only drc` before routing |
-| `make eco` | hold ECO on a routed block, written as a new variant (`FLOW_VARIANT=NEW ECO_FROM=OLD`); not yet run |
+| `make check-supply` | every power and ground pin of the final database is on a supply net (fails on `v20`, passes on `v20f`) |
+| `make trunk-layers` | the clock trunk's nets by layer, from the guides and the routed wires (`TRUNK_STAGE`) |
+| `make eco` | ECO on a routed block (slew, setup, then hold), written as a new variant (`FLOW_VARIANT=NEW ECO_FROM=OLD`); first run in run 014, not yet judged by `signoff` |
 | `make grt-timing`, `make grt-groups`, `make grt-balance-trial`, `make hold-by-group`, `make macro-pin-sides`, `make clock-stages` | analysis sessions behind figures of the run records: timing and clock arrival by balance group with global-route parasitics, a trial of balancing there (stops with ORD-2018, run 009), failing hold endpoints by clock group after the tree, where the logic on each macro bus lies, and the clock insertion split at the balance groups' roots after the tree |
 
 Each own check has a `-fault` or `-faults` target that shows it failing on a
