@@ -30,13 +30,20 @@ flow: place
 	$(MAKE) final
 
 # Run the whole sign-off and the own checks on the final database
-# Every step runs, and the target fails at the end if any of them failed.
-# The scan and reset simulations use the final netlist.
-FINAL_DB = $(FLOW_RESULTS)/6_final.odb
-SIGNOFF_STEPS = signoff-run check-floorplan check-physical \
+# The routed block (FLOW_VARIANT) goes through the scripted ECO
+# (flow/eco.tcl) into the variant FLOW_VARIANT-eco, and sign-off, the own
+# checks, the simulations on the final netlist and the hand-off views all
+# read that variant; the floorplan check reads the placed block. Every
+# step runs, and the target fails at the end if any of them failed.
+ECO_VARIANT = $(FLOW_VARIANT)-eco
+BASE_RESULTS = $(FLOW_WORK)/results/asap7/rma_engine/$(FLOW_VARIANT)
+FINAL_DB = $(FLOW_WORK)/results/asap7/rma_engine/$(ECO_VARIANT)/6_final.odb
+SIGNOFF_STEPS = "signoff-run FLOW_VARIANT=$(ECO_VARIANT)" check-floorplan \
+  "check-physical FLOW_VARIANT=$(ECO_VARIANT) CHECK_FLOORPLAN_DB=$(BASE_RESULTS)/2_floorplan.odb" \
   "scan-shift SCAN_DB=$(FINAL_DB)" "four-state FOUR_STATE_NETLIST=build/scan/scan_netlist.v" \
-  latency handoff handoff-check
+  latency "handoff FLOW_VARIANT=$(ECO_VARIANT)" "handoff-check FLOW_VARIANT=$(ECO_VARIANT)"
 signoff: flow
+	$(MAKE) --no-print-directory eco FLOW_VARIANT=$(ECO_VARIANT) ECO_FROM=$(FLOW_VARIANT)
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: make $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \

@@ -1,19 +1,32 @@
-# Hold ECO on the routed block
+# ECO on the routed block
 #
 # make eco FLOW_VARIANT=NEW ECO_FROM=OLD copies OLD's final database to
 # NEW as 6_eco_start.odb and runs this script there through the flow's
-# run target. It reads the routed wires' parasitics, repairs slew and setup, then
-# hold at both corners with the margin ECO_HOLD_MARGIN (ps), places only
-# the new cells, routes
-# the changed nets again and writes 6_1_fill.odb and 6_1_fill.sdc, from
-# which the flow's final report and GDS steps make NEW's final views.
-# Its first run (run 014, on v20) stopped with ORD-2018 in the timer
-# after the global-route estimate; that estimate is no longer used.
+# run target. It reads the routed wires' parasitics and then, in order:
+# gives the far registers of a clock leaf over the slew bound a clock
+# buffer of their own, repairs slew and setup (sizing only), repairs hold
+# at both corners with the margin ECO_HOLD_MARGIN (ps) and puts delay
+# cells in front of the endpoints that the resizer leaves, places only the
+# new and resized cells, adds V5 cuts to the supply stacks
+# (flow/pdn_vias.tcl), routes the changed nets again and writes
+# 6_1_fill.odb and 6_1_fill.sdc, from which the flow's final report and
+# GDS steps make NEW's final views. make signoff runs it on the routed
+# block (Makefile).
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] pdn_vias.tcl]
 # Settings of earlier stages, which the final stage's variables leave out:
 # the detailed placement padding, the filler cells and the router's last
 # round (the router's default when the flow gives none).
 set detail_pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# The ECO's own settings are read here too, ahead of the erasing.
+set eco_settings [dict create ECO_HOLD_MARGIN 5 ECO_CLOCK_SLEW 55 \
+  ECO_CLOCK_BUFFER BUFx6f_ASAP7_75t_SL ECO_SETUP_FLOOR 5 ECO_DELAY_RATIO 6 ECO_PDN_VIAS 1]
+foreach name [dict keys $eco_settings] {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    dict set eco_settings $name $::env($name)
+  }
+  puts "eco: $name = [dict get $eco_settings $name]"
+}
 set fill_cells $::env(FILL_CELLS)
 set route_end_args {}
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
@@ -46,10 +59,17 @@ set spef $::env(RESULTS_DIR)/6_eco_start.spef
 # refuses its own layer options, DRT-0509 in run 014).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 remove_fillers
-global_route -start_incremental
+# Nets that the repair makes or changes need an estimate: without one the
+# resizer takes them as wire-load nets of no wire (EST-0027). Estimated
+# first and then overwritten by the SPEF, every unchanged net keeps its
+# extracted wires (in the other order the timer stopped with ORD-2018, run
+# 014). Estimated after the incremental global routing had started, setup
+# repair stopped at its first move with GRT-0703 (run 015).
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+global_route -start_incremental
 
 # report timing
 proc eco_report {when} {
@@ -98,6 +118,50 @@ foreach net [$block getNets] {
   dict set net_state [$net getName] [net_pins $net]
 }
 
+# repair clock slew at the register clock pins
+# A leaf buffer that drives registers far from it gives them a slow clock
+# edge (run 014: 16 register clock pins over the 60 ps limit at TT, up to
+# 164.4 ps, on clock_leaf_491, 707, 949, 548 and 528, whose far registers
+# lie 24 to 90 um away across the bank pair). The far registers of such a
+# net get a clock buffer of their own at their centre, fed by the leaf
+# net. The bound is on the slow corner's slew, where the 16 pins of run
+# 014 read 73 to 169 ps; ECO_CLOCK_SLEW (ps) sets it.
+set clock_slew_bound [dict get $eco_settings ECO_CLOCK_SLEW]
+set clock_buffer_cell [dict get $eco_settings ECO_CLOCK_BUFFER]
+# register clock pins over the bound, by net (clock gates left out)
+proc register_clock_pins_over {bound} {
+  set over [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    if {[get_property $pin slew_max] <= $bound} continue
+    dict lappend over [[$iterm getNet] getName] $pin
+  }
+  return $over
+}
+set dbu [$block getDbUnitsPerMicron]
+set clock_fixes 0
+dict for {net_name pins} [register_clock_pins_over $clock_slew_bound] {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set x [expr {$x / [llength $pins] / $dbu}]
+  set y [expr {$y / [llength $pins] / $dbu}]
+  set name eco_clock_slew_$clock_fixes
+  insert_buffer -buffer_cell $clock_buffer_cell -net [get_nets -of_objects [lindex $pins 0]] \
+    -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  puts [format "eco: clock net %s: %d register clock pins moved to %s at %.1f %.1f" \
+    $net_name [llength $pins] $name $x $y]
+  incr clock_fixes
+}
+set left [dict size [register_clock_pins_over $clock_slew_bound]]
+puts "eco: $clock_fixes clock buffers added; $left clock nets still with register pins over $clock_slew_bound ps at the slow corner"
+eco_report after_clock
+
 # repair slew and setup
 # The fanout trees that placement's repair built can be over the slew
 # limit once routed (run 014: 128 pins at SS), and setup misses by a few
@@ -106,7 +170,11 @@ foreach net [$block getNets] {
 if {[catch {repair_design} message]} {
   puts "eco: design repair stopped: $message"
 }
-if {[catch {repair_timing -setup -setup_margin 0 -skip_last_gasp} message]} {
+# Setup repair resizes and swaps only: its buffering moves build their
+# load trees from the global routes and stopped at the first move with
+# GRT-0703 (run 015), and in run 014 sizing alone had reached +0.3 ps.
+if {[catch {repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal} message]} {
   puts "eco: setup repair stopped: $message"
 }
 eco_report after_setup
@@ -116,11 +184,113 @@ eco_report after_setup
 foreach cell [get_lib_cells */HB*xp67_ASAP7_75t_*] {
   unset_dont_use $cell
 }
-set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set margin [dict get $eco_settings ECO_HOLD_MARGIN]
 if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 5} message]} {
   puts "eco: hold repair stopped: $message"
 }
 eco_report after_hold
+
+# repair the hold endpoints that the resizer leaves
+# repair_timing -hold can leave endpoints (RSZ-0064): in run 014 it left
+# 25 at FF, the worst from the scan_in ports, whose paths already hold a
+# delay cell and have little setup slack at SS. Each endpoint that still
+# misses hold by less than the margin, at either corner, gets a cell in
+# front of its pin: a delay cell chosen by what it misses where its setup
+# slack is at least ECO_DELAY_RATIO times that, else a plain buffer, which
+# is about twice as slow at SS as at FF where a delay cell is four to
+# five times (run 015: HB4 cells chosen by twice the hold miss took setup
+# to -81.7 ps). A cell that takes the setup slack below ECO_SETUP_FLOOR
+# (ps) is swapped for the next faster one, down to the buffer; the
+# endpoint is then left. An endpoint gets at most six cells, in rounds:
+# the endpoints are found once a round, since a path found before a
+# netlist change is not valid after it (a segmentation fault in run 015),
+# and their pins stay valid.
+set setup_floor [dict get $eco_settings ECO_SETUP_FLOOR]
+set delay_ratio [dict get $eco_settings ECO_DELAY_RATIO]
+set buffer_cell BUFx2_ASAP7_75t_R
+# delay cells by what an endpoint misses, in ps, and the faster cells
+# that replace them, slowest first
+set hold_cells {10 HB1xp67_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 30 HB3xp67_ASAP7_75t_R 1e6 HB4xp67_ASAP7_75t_R}
+set faster [list HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R $buffer_cell]
+proc setup_slack_at {pin} {
+  set path [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+  return [expr {[llength $path] ? [sta::time_sta_ui [[lindex $path 0] slack]] : 1e6}]
+}
+proc hold_slack_at {pin} {
+  set path [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+  return [expr {[llength $path] ? [sta::time_sta_ui [[lindex $path 0] slack]] : 1e6}]
+}
+set hold_fixes 0
+set visits [dict create]
+for {set round 1} {$round <= 6} {incr round} {
+  set targets {}
+  foreach end [find_timing_paths -path_delay min -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set name [get_full_name [$end pin]]
+    if {[dict exists $visits $name] && [dict get $visits $name] >= 6} continue
+    lappend targets [$end pin]
+  }
+  if {![llength $targets]} break
+  set inserted 0
+  foreach pin $targets {
+    set name [get_full_name $pin]
+    dict incr visits $name
+    set miss [expr {$margin - [hold_slack_at $pin]}]
+    if {$miss <= 0} continue
+    if {[$pin is_top_level_port]} {
+      puts [format "eco: hold: %s misses by %.1f ps, an output port, left" $name $miss]
+      dict set visits $name 6
+      continue
+    }
+    set setup [setup_slack_at $pin]
+    if {$setup < $setup_floor + 10} {
+      puts [format "eco: hold: %s misses by %.1f ps, setup slack %.1f ps, left" $name $miss $setup]
+      dict set visits $name 6
+      continue
+    }
+    set cell $buffer_cell
+    if {$setup >= $delay_ratio * $miss} {
+      foreach {bound cell} $hold_cells {
+        if {$miss <= $bound} break
+      }
+    }
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name eco_hold_$hold_fixes -net_name eco_hold_${hold_fixes}_net
+    incr hold_fixes
+    incr inserted
+    # the new cell, found as the driver of the endpoint's net (the
+    # resizer appends a number to the name it is given)
+    set inst ""
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || [[$inst getMaster] getName] ne $cell} {
+      error "eco: no $cell drives $name after the insertion"
+    }
+    set after [setup_slack_at $pin]
+    set index [lsearch $faster $cell]
+    while {$after < $setup_floor && $index < [llength $faster] - 1} {
+      incr index
+      set cell [lindex $faster $index]
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      set after [setup_slack_at $pin]
+    }
+    if {$after < $setup_floor + 10} {
+      dict set visits $name 6
+    }
+    puts [format "eco: hold: round %d: %s misses by %.1f ps (setup slack %.1f ps): %s %s, then hold %.1f ps and setup %.1f ps" \
+      $round $name $miss $setup [$inst getName] $cell [hold_slack_at $pin] $after]
+  }
+  puts "eco: hold round $round: [llength $targets] endpoints within the margin, $inserted cells added"
+}
+puts "eco: $hold_fixes cells added after the resizer's hold repair"
+eco_report after_hold_cells
+report_check_types -max_slew -max_capacitance -violators
 
 # place the new and resized cells only
 # A cell that the repair resized keeps its place but may now overlap its
@@ -175,24 +345,52 @@ foreach name [dict keys $changed] {
 }
 puts "eco: [dict size $changed] nets changed, wires taken up on $taken"
 
+# widen the supply stacks' V5 level (flow/pdn_vias.tcl), ahead of the
+# router, so that it routes around the new cuts; a second ECO on a block
+# that has them sets ECO_PDN_VIAS to 0
+if {[dict get $eco_settings ECO_PDN_VIAS]} {
+  add_stack_cuts {VDD VSS} 0.3
+}
+
 # route the changed nets
 global_route -end_incremental
 global_connect
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_end_args]
-if {[catch {detailed_route {*}$route_args} message]} {
-  # A routed block can stop with DRT-1231 on nets that were not touched.
-  # Then every signal wire is taken up and the block routed again from
-  # its global routes.
+# the placed and unrouted ECO, for a restart of the routing alone
+orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+# A routed block can stop with DRT-1231 (a pin without an access point)
+# on a net whose wires were kept (run 015: the SE pin of a register in
+# u_get_release, after the whole first round). The wires of that net are
+# then taken up too and the router runs again, up to three times. Taking
+# up every wire and routing the block again, as the first version did,
+# is a whole detailed route (93 minutes in run 014) and is not done here.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} break
   puts "eco: detailed routing stopped: $message"
-  if {![string match *DRT-1231* $message]} {
+  if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
     error "eco: detailed routing failed: $message"
   }
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  # the pin is named in the log line before the error
+  set pin_name ""
+  set log [open $::env(LOG_DIR)/6_eco.log]
+  foreach line [split [read $log] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> found]} {
+      set pin_name $found
     }
   }
-  detailed_route {*}$route_args
+  close $log
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {"\\" ""} $pin_name]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: DRT-1231 on a pin that is not found: '$pin_name'"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: wires of [$net getName] taken up after DRT-1231 on $pin_name"
 }
 if {![design_is_routed]} {
   error "eco: unrouted nets are left"

@@ -176,7 +176,10 @@ final-run:
 # the ECO runs again only when OLD's final views or the ECO's inputs
 # change.
 ECO_HOLD_MARGIN ?= 5
-ECO_INPUTS = flow/eco.tcl constraints/flow.sdc flow/route.mk flow/drt.mk flow/final_report_pre.tcl flow/supply_pins.tcl
+# 0 on a block whose supply stacks an earlier ECO has widened
+ECO_PDN_VIAS ?= 1
+ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PDN_VIAS=$(ECO_PDN_VIAS)
+ECO_INPUTS = flow/eco.tcl flow/pdn_vias.tcl constraints/flow.sdc flow/route.mk flow/drt.mk flow/final_report_pre.tcl flow/supply_pins.tcl
 ECO_SOURCE = $(FLOW_WORK)/results/asap7/rma_engine/$(ECO_FROM)
 .PHONY: eco eco-run
 eco:
@@ -184,7 +187,7 @@ eco:
 	mkdir -p $(FLOW_RESULTS) $(FLOW_KEYS)
 	for key in synth floorplan place cts grt route final; do cp $(ECO_SOURCE)/keys/$$key.key $(FLOW_KEYS)/; done
 	$(STAGE) eco $(FLOW_KEYS) $(FLOW_RESULTS)/6_final.gds final $(ECO_INPUTS) -- \
-	  $(MAKE) --no-print-directory eco-run ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	  $(MAKE) --no-print-directory eco-run $(ECO_SETTINGS)
 
 eco-run:
 	rm -f $(FLOW_RESULTS)/6_*
@@ -193,7 +196,7 @@ eco-run:
 	cp $(ECO_SOURCE)/6_final.spef $(FLOW_RESULTS)/6_eco_start.spef
 	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_eco_start.sdc
 	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco $(ECO_SETTINGS)
 	test -f $(FLOW_RESULTS)/6_1_fill.odb -a -f $(FLOW_RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_report
 	$(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'
