@@ -120,8 +120,8 @@ First review
        its chain ends on a tag's age counter, whose next state the gate
        netlist turns unknown one cycle after reset. Chains now end on a queue
        or vector control register, and the simulation passes on the placed
-       netlist of run 011 (``v16``); the final netlist of that layout has
-       not been simulated yet.
+       netlist of run 011 (``v16``), and on the final netlist of run 014
+       (``v20f``), with the shift simulation through all 24 chains.
    * - DR-13
      - After ``core_rst_n`` fell, ``frx_ready`` and the AXI4-Lite ready outputs
        stayed high for two or three half cycles and accepted transfers that were
@@ -173,8 +173,11 @@ First review
        spread -99.4 to 86.4 ps (open). In run 011 (``v16``) the trunk alone
        takes about 390 ps to its taps at SS, against the plan's estimate of
        170 ps, and the groups' means spread 83 to 176 ps on global-route
-       delays (``v17``, ``v16``); the next tree needs a faster trunk,
-       shallower leaf trees and a balance on global-route delays (open).
+       delays (``v17``, ``v16``). The revised tree of run 012, routed and
+       extracted in run 014 (``v20``), gives 517.2 ps of insertion and 93.7
+       ps of skew on ``core_clk`` at SS (limits 350 and 80, open), 30.4 ps
+       of skew on ``half_clk``, and crossing registers within -22.6 to 28.1
+       ps (passes).
    * - DR-18
      - Single feed points at 50 um bumps gave about 2.7% drop at 1.6 W/mm2,
        and this block runs at more than that.
@@ -183,9 +186,13 @@ First review
        pitch of each net over a macro is at most 8 um, and strap widths are set
        from the workload's power.
      - ``signoff`` static IR check at the first full pass (run 010, ``v13``):
-       VDD passes, VSS drops 3.09% against 3% (open); from run 011 the tag
-       context's supply pins lie wholly under a VSS strap, not yet judged,
-       since the check needs a routed block
+       VDD passes, VSS drops 3.09% against 3% (open). With the tag
+       context's supply pins wholly under a VSS strap (from run 011) the drop
+       was 3.08% on the routed block of run 014 (``v20f``). Its cause is the
+       single V5 cut in each of the context's supply stacks; with six-cut V5
+       levels (flow/pdn_vias.tcl) the same database drops 2.27% on VSS and
+       2.28% on VDD (run 015, ``v20v``, ``signoff run --only ir``), and the
+       ECO adds those cuts.
    * - DR-19
      - The shipped fakeram models OR each write into the old word, so a reused
        slot held the OR of two tags' data.

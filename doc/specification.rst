@@ -1115,19 +1115,21 @@ and the review table names the run that covers each one.
 
 Each own check has a fault target that shows it failing on a bad input. The
 protocol models, the bench, mutants and coverage have been run as the README
-gives. The full sign-off ran once, in run 010, on a block whose detailed
+gives. The full sign-off ran first in run 010, on a block whose detailed
 routing had run one round only (``v13``): it failed on routing, DRC, LVS,
 slack, slew and the drop on VSS, and on four header bits in the comparison
 with the RTL (run 010 lists every item). Earlier, the flow stopped in the
 pin access of global routing in run 007; in run 008, with upright macros,
 global routing passed without overflow once each bank faced its own column
 of logic; in run 009 the first round of detailed routing left 53,647
-violations. The own physical checks, the scan shift and four-state
-simulations and the hand-off views have run on the final database of run
-010; the four-state simulation fails there on ``scan_out[1]``. In run
-011 the RTL of commit 73ef5e2 went through the tree and global routing (``v16``, and
-``v17`` with a grid fix that the kit's deck passes on the placed block);
-the scan shift and four-state simulations pass on its placed netlist, and
-no detailed route of it exists yet. With the 24 scan ports, variant ``s24``
-has been placed only. On it the floorplan check passes, and the shift and
-four-state simulations pass on its placed netlist.
+violations. In run 014 the frozen RTL with 24 scan ports and the revised
+clock tree (``v20``) was built from an empty folder through a detailed
+route that ends with no violation, and the whole sign-off ran on it:
+SIGNOFF FAIL with 20 checks passed, failing on setup (-33.8 ps at SS),
+hold (-28.7 ps at FF), slew on two fanout trees, clock slew at 16
+register clock pins, the drop on VSS (3.08%) and the supply pins of the
+clock trunk cells (fixed in the final stage, ``v20f``). The own physical
+checks, the scan shift and four-state simulations and the hand-off views
+ran on that final database; the shift and four-state simulations pass.
+Run 015 takes that block through the scripted ECO (``v20e``); its record
+gives what the ECO repaired and what sign-off found on it.

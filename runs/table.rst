@@ -152,3 +152,15 @@ is not yet repaired. Area is the standard cells without taps.
      - 0 router violations after nine rounds in 93 minutes on 12 threads
        (``v20``); the deck and the trace of the wires find nothing
      - 18,200.4
+   * - :doc:`015 <015-eco>`
+     - the scripted ECO on ``v20f`` (``v20e``): clock buffers for far
+       registers, slew and setup repair, hold repair with cells at the
+       endpoints the resizer leaves, V5 cuts in the supply stacks; the
+       whole ``signoff`` run on it
+     - -52.1 at sign-off (149 endpoints, SS)
+     - -1,710 at sign-off
+     - met at sign-off in both modes (+1.4 in shift mode at FF)
+     - not rerun (the ECO's incremental global route)
+     - 1,384 router markers after 64 rounds of the ECO's route; sign-off's
+       routing, drc and lvs pass
+     - not measured

@@ -10,25 +10,21 @@ block is a flat strip with seven SRAM macros between the host-side controller
 
 ![Final GDS of run 014 (v20), drawn with the kit's layer colours](runs/014-final-gds-v20.png)
 
-The block is **not signed off**. Run 014 rebuilt the present layout
-(`v20`) from an empty build folder through detailed routing, filler and GDS
-in 2 hours 38 minutes, and ran the whole `signoff` command on it in modes
-`func` and `shift` at SS, TT and FF (45.6 minutes, with `--record`):
-SIGNOFF FAIL, 20 checks passed. Detailed routing converged (no violation
-after nine rounds, 93 minutes on 12 threads), and `routing`, `drc` and
-`lvs` now pass apart from their old pending rows, which are removed. What
-still fails: setup by 33.8 ps at SS on 167 endpoints and hold by 28.7 ps
-at FF on 61 (`slack`), slew on 128 pins of two fanout trees
-(`electrical`), clock slew up to 164.4 ps at TT on 16 register clock pins
-(`clocks`), the drop on VSS at 3.08% against 3% (`ir`), and the supply
-pins of the 117 clock trunk cells, which the final stage now connects
-(`grid`; passes on `v20f`, the same route with the fixed final stage).
-The clock tree still misses its insertion limit (517.2 ps at SS against
-350) and `core_clk`'s skew limit (93.7 ps against 80). The ECO on
-the routed database (`make eco`) ran for the first time: after six fixes
-to its script it repairs setup to +0.3 ps in its own timing and leaves 25
-hold endpoints at FF, and it reached the detailed router, but has no
-finished, signed-off result yet (run 014).
+The block is **not signed off**. Run 015 took the routed block of run 014
+(`v20f`) through the scripted ECO (`make eco`, variant `v20e`) and ran the
+whole `signoff` command on it in modes `func` and `shift` at SS, TT and FF
+(52 minutes, with `--record`): SIGNOFF FAIL, 24 checks passed. The one
+miss left is setup: -52.1 ps at SS in func mode on 149 endpoints (the
+worst from `scan_in[12]`, on a path where the ECO added buffers for
+hold). Hold now passes in both modes at every corner (+1.4 ps at FF in
+shift mode), no pin is over the slew limit, the register clock slew is
+51.2 ps at TT (limit 60), the static drop is 2.28% (V5 cuts added to the
+supply stacks, flow/pdn_vias.tcl), and routing, DRC and LVS pass,
+although the ECO's own detailed route ended with 1,384 router markers
+that did not clear in 64 rounds. The own checks on `v20e` pass hold by
+class in both modes at every corner; the clock tree still misses its
+insertion limit (504.7 ps at SS against 350) and `core_clk`'s skew limit
+by 0.6 ps (80.6 against 80).
 
 The RTL is frozen at commit 9308882, with a die of 424.44 x 107.73 um and a core
 of 422.28 x 105.57 um (see the floorplan section of the specification). Two
@@ -61,7 +57,7 @@ needs a reason from a report, a review or a failing test.
 | global routing overflow | none | 0, 28.42% of the resources used (`v20`) | runs 012, 014 |
 | setup and hold with global-route parasitics | 0 ps at sign-off | after repair there: setup -5.9 ps (SS), hold -22.4 ps (FF) (`v20`); -12.9 and -18.5 ps (`v19`) | `make grt-timing`, runs 012 and 014 |
 | detailed routing | no violation | 0 after nine rounds, 93 minutes on 12 threads, peak 43.8 GB (aim: 40 GB) (`v20`) | run 014 |
-| setup and hold at sign-off in both modes, slew, DRC, LVS, IR, power | `signoff` | SIGNOFF FAIL (20 passed): setup -33.8 ps (SS), hold -28.7 ps (FF), 128 slew misses, clock slew 164.4 ps at TT, VSS drop 3.08% (`v20f`), grid on the trunk cells' supply pins (fixed in `v20f`); DRC, LVS and routing pass; power 85.5 mW, passes | run 014 (`v20`, `v20f`) |
+| setup and hold at sign-off in both modes, slew, DRC, LVS, IR, power | `signoff` | SIGNOFF FAIL (24 passed): setup -52.1 ps (SS, func, 149 endpoints); hold met (+1.4 ps, FF, shift), slew and clock slew (51.2 ps at TT) met, drop 2.28%, DRC, LVS and routing pass, power 85.6 mW | run 015 (`v20e`) |
 
 ## Status
 
@@ -86,7 +82,7 @@ checks, the hand-off views and `make signoff` are written, each check with a
 fault target that has been seen to fail.
 
 Open, each with its figure in `signoff/pending` where a check measures it
-(run 014, `v20`, unless another run is named):
+(run 014, `v20`, or run 015, `v20e`, as named):
 
 - The clock tree misses its insertion limit: 517.2 ps at SS on `core_clk`
   (469.2 on `half_clk`, 542.6 on `scan_clk`) against 350 ps, and `core_clk`
@@ -96,17 +92,19 @@ Open, each with its figure in `signoff/pending` where a check measures it
   driven by leaf buffers of the gate copies 75 to 90 um away, across the
   back-to-back bank pair. It stands, with this cause in `signoff/pending`;
   the best of three designs (run 012), and the limit does not move.
-- Setup misses by 33.8 ps at SS on 167 endpoints (`u_reasm` into the
-  compare chain of `u_get_release`), and hold by 26.7 ps at FF in func
-  mode and 28.7 ps in shift mode, the worst from the `scan_in` ports. The
-  ECO on the routed database (`make eco`, with slew and setup repair before
-  hold) resized 100 cells and added 156 (107 hold buffers among them) in its
-  first whole pass of repair, leaving 25 hold endpoints at FF unrepaired (RSZ-0064); its
-  route and final views are not yet judged by `signoff` (run 014).
-- Slew is over 0.32 ns on 128 pins at SS, all on two fanout trees that
-  placement's repair built in `u_put_release` (95 and 118 pins).
-- The static drop on VSS is 3.08% against 3% at the tag context macro
-  (`v20f`).
+- Setup misses by 52.1 ps at SS in func mode on 149 endpoints after the
+  ECO (run 015, `v20e`; before it -33.8 ps on 167). The worst are
+  `scan_in` paths whose hold at FF and setup at SS leave a few ps beside
+  the port's HB4 delay cell, where the ECO added buffers for hold, timed
+  on placement estimates for the nets it changed. A second ECO pass on
+  the extracted wires, choosing each cell by its cost before inserting
+  it, has not been run.
+- The ECO's detailed route ends with 1,384 router markers (shorts and
+  end-of-line rules on M2, M3 and M6, on nets it routed again) that did
+  not clear from its third round to its 64th; sign-off's routing, DRC and
+  LVS pass on it. Its first two rounds sweep the whole die (26 minutes
+  each at about 44 GB), and it stopped twice on DRT-1231 at one register's
+  SE pin, cured by taking up that net's wires.
 - Detailed routing needs 43.8 GB at its peak on 12 threads, over the 40 GB
   that the closure aims at; it took 3 hours 2 minutes in an earlier session
   where other flow runs shared the cores, and 93 minutes alone.
@@ -189,7 +187,7 @@ flow, whose global placement is timing-driven.
 |---|---|
 | `make flow` | synthesis to GDS; a stage reruns only when the content of its inputs changed |
 | `make route-rounds DRT_ROUNDS=N`, `make route-finish` | N rounds of detailed routing, from global routing or from the saved route, for a route that takes more than one session; then filler and the route views |
-| `make signoff` | `make flow`, then the whole `signoff` run in both modes and the own checks below; fails at the end if any step failed |
+| `make signoff` | `make flow`, the ECO on the routed block (`make eco` into the variant `FLOW_VARIANT-eco`), then the whole `signoff` run in both modes and the own checks below on that variant; fails at the end if any step failed |
 | `make check-physical` | SLVT share, clocked registers, insertion and skew, hold-buffer area and hold by class, utilization and aspect, per corner and mode |
 | `make check-place-faults FLOW_VARIANT=ci` | the placement checks on damaged copies of CI's placed database (no supply connection rules, one register without a clock) |
 | `make scan-shift`, `make four-state` | scan shift through all 24 chains and the four-state reset simulation |
@@ -202,7 +200,7 @@ flow, whose global placement is timing-driven.
 | `make placed-gds` | a GDS of a placed block (cells, macros and grid, no signal wires) as variant `X-placed`, for judging the grid with `signoff run --only drc` before routing |
 | `make check-supply` | every power and ground pin of the final database is on a supply net (fails on `v20`, passes on `v20f`) |
 | `make trunk-layers` | the clock trunk's nets by layer, from the guides and the routed wires (`TRUNK_STAGE`) |
-| `make eco` | ECO on a routed block (slew, setup, then hold), written as a new variant (`FLOW_VARIANT=NEW ECO_FROM=OLD`); first run in run 014, not yet judged by `signoff` |
+| `make eco` | ECO on a routed block, written as a new variant (`FLOW_VARIANT=NEW ECO_FROM=OLD`): clock buffers for far registers over the clock slew bound, slew and setup repair, hold repair with delay cells or buffers at the endpoints the resizer leaves, V5 cuts in the supply stacks (flow/pdn_vias.tcl), then the changed nets routed again (run 015) |
 | `make grt-timing`, `make grt-groups`, `make grt-balance-trial`, `make hold-by-group`, `make macro-pin-sides`, `make clock-stages` | analysis sessions behind figures of the run records: timing and clock arrival by balance group with global-route parasitics, a trial of balancing there (stops with ORD-2018, run 009), failing hold endpoints by clock group after the tree, where the logic on each macro bus lies, and the clock insertion split at the balance groups' roots after the tree |
 
 Each own check has a `-fault` or `-faults` target that shows it failing on a
