@@ -48,8 +48,8 @@ needs a reason from a report, a review or a failing test.
 | utilization at the floorplan and aspect | 54%, 4:1 | 52.9%, 4.00 | `make check-physical`, run 010 (`v13`) |
 | SLVT share of cells | at most 25% | 13.8% in the final database | `make check-physical`, run 014 (`v20`) |
 | scan chains of at most 1,000 flops, 24 chains | 1,000 | 911 on `core_clk` (22 chains of 894 to 911), 951 on `half_clk` (950 and 951); the shift simulation passes on all 24 chains of the placed netlist | `make check-floorplan`, `make scan-shift`, variant `s24` placed, e14d5e0 |
-| insertion delay, slow corner | at most 350 ps | `core_clk` 517.2 ps, `half_clk` 469.2 ps, `scan_clk` 542.6 ps (own check, routed and extracted) (open) | run 014 (`v20`) |
-| skew within a domain, slow corner | at most 80 ps | `core_clk` 93.7 ps (open), `half_clk` 30.4 ps, `scan_clk` 93.7 ps (open) (own check, routed and extracted) | run 014 (`v20`) |
+| insertion delay, slow corner | at most 350 ps | `core_clk` 504.7 ps, `half_clk` 469.3 ps, `scan_clk` 530.0 ps (own check, routed and extracted) (open) | run 015 (`v20e`) |
+| skew within a domain, slow corner | at most 80 ps | `core_clk` 80.6 ps (open), `half_clk` 30.5 ps, `scan_clk` 80.6 ps (open) (own check, routed and extracted) | run 015 (`v20e`) |
 | skew between the domains at crossing registers | at most 80 ps | -22.6 to 28.1 ps at SS over 2,987 pairs (own check, routed and extracted) | run 014 (`v20`) |
 | setup after the tree, slow corner | 0 ps at sign-off | -0.9 ps on 6 endpoints (`core_clk`), +6.1 ps (`half_clk`), flow constraints, placement estimates (`v19`) | run 012, e0e63a6 |
 | hold after the tree | 0 ps at sign-off | -12.3 ps on 13 endpoints (`core_clk`, FF) after repair with 14,889 hold buffers (1,519.3 um2), placement estimates (`v19`) | run 012, e0e63a6 |
@@ -84,11 +84,12 @@ fault target that has been seen to fail.
 Open, each with its figure in `signoff/pending` where a check measures it
 (run 014, `v20`, or run 015, `v20e`, as named):
 
-- The clock tree misses its insertion limit: 517.2 ps at SS on `core_clk`
-  (469.2 on `half_clk`, 542.6 on `scan_clk`) against 350 ps, and `core_clk`
-  spreads 93.7 ps against 80. The port, the root mux and the trunk take
+- The clock tree misses its insertion limit: 504.7 ps at SS on `core_clk`
+  (469.3 on `half_clk`, 530.0 on `scan_clk`) against 350 ps, and `core_clk`
+  spreads 80.6 ps against 80 (run 015; 517.2 and 93.7 ps in run 014). The port, the root mux and the trunk take
   259 to 264 ps to the tap outputs (plan: 170). The latest registers
-  (`u_reasm/write_tag`) and the 16 clock pins over the slew limit are
+  (`u_reasm/write_tag`) and the 16 clock pins over the slew limit in run
+  014 (now fed by the ECO's clock buffers) are
   driven by leaf buffers of the gate copies 75 to 90 um away, across the
   back-to-back bank pair. It stands, with this cause in `signoff/pending`;
   the best of three designs (run 012), and the limit does not move.
