@@ -2,9 +2,12 @@
 #
 # make eco FLOW_VARIANT=NEW ECO_FROM=OLD copies OLD's final database to
 # NEW as 6_eco_start.odb and runs this script there through the flow's
-# run target. It reads the routed wires' parasitics and then, in order:
-# gives the far registers of a clock leaf over the slew bound a clock
-# buffer of their own, repairs slew and setup (sizing only), repairs hold
+# run target, after flow/eco_refs.tcl has chosen the port budgets'
+# reference registers on the extracted block. It reads the routed wires'
+# parasitics and then, in order: repairs setup by sizing in passes, each
+# checked on the extracted wires read again; gives the far registers of a
+# clock leaf over the slew bound a clock buffer of their own, repairs slew
+# and setup once more (sizing only), repairs hold
 # at both corners with the margin ECO_HOLD_MARGIN (ps) and puts delay
 # cells in front of the endpoints that the resizer leaves, places only the
 # new and resized cells, adds V5 cuts to the supply stacks
@@ -20,7 +23,8 @@ source [file join [file dirname [file normalize [info script]]] pdn_vias.tcl]
 set detail_pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 # The ECO's own settings are read here too, ahead of the erasing.
 set eco_settings [dict create ECO_HOLD_MARGIN 5 ECO_CLOCK_SLEW 55 \
-  ECO_CLOCK_BUFFER BUFx6f_ASAP7_75t_SL ECO_SETUP_FLOOR 5 ECO_DELAY_RATIO 6 ECO_PDN_VIAS 1]
+  ECO_CLOCK_BUFFER BUFx6f_ASAP7_75t_SL ECO_SETUP_FLOOR 5 ECO_DELAY_RATIO 6 ECO_PDN_VIAS 1 \
+  ECO_SETUP_PASSES 3]
 foreach name [dict keys $eco_settings] {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     dict set eco_settings $name $::env($name)
@@ -38,8 +42,10 @@ set block [ord::get_db_block]
 
 # constraints with the built tree
 # load_design has read the source's final constraints, written with the
-# tree built. Reading the flow's SDC again on top of them and then the
-# SPEF stopped the timer with ORD-2018 (run 014), so it is not read again.
+# tree built, whose port budgets flow/eco_refs.tcl has given the registers
+# nearest the mean clock arrival on the extracted block. Reading the
+# flow's SDC again on top of them and then the SPEF stopped the timer with
+# ORD-2018 (run 014), so it is not read again.
 set_propagated_clock [all_clocks]
 
 # read the routed wires' parasitics
@@ -66,17 +72,30 @@ remove_fillers
 # 014). Estimated after the incremental global routing had started, setup
 # repair stopped at its first move with GRT-0703 (run 015).
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+# The resizer estimates again every net of a cell that it resizes or
+# buffers, so that its view of those nets drifts from their wires: in run
+# 015 sizing alone read setup +0.3 ps at SS where the sign-off timer read
+# -31.5 ps on the same paths. The extracted wires are read again after
+# each repair, for every net that the SPEF names.
+proc read_extracted {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::spef
+  }
 }
+read_extracted
 global_route -start_incremental
 
 # report timing
 proc eco_report {when} {
+  set result [dict create]
   foreach corner {slow fast} {
     foreach delay {max min} {
       set failing [find_timing_paths -corner $corner -path_delay $delay \
         -slack_max 0.0 -group_path_count 1000000 -endpoint_path_count 1]
+      # names and slacks read at once: the next search frees these paths
+      set count [llength $failing]
+      set listed [lrange [lsort -real -index 0 [lmap path $failing \
+        {list [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]}]] 0 2]
       # one path for each path group: the worst is the least of them
       set worst [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1]
       if {![llength $worst]} {
@@ -84,12 +103,17 @@ proc eco_report {when} {
       }
       set least [lindex [lsort -real [lmap path $worst {$path slack}]] 0]
       puts [format "eco: %-6s %-4s %-5s WNS %8.1f ps  %6d failing endpoints" $when $corner \
-        [dict get {max setup min hold} $delay] [sta::time_sta_ui $least] \
-        [llength $failing]]
+        [dict get {max setup min hold} $delay] [sta::time_sta_ui $least] $count]
+      dict set result $corner $delay [list [sta::time_sta_ui $least] $count]
+      foreach item $listed {
+        puts [format "eco: %-6s %-4s %-5s   %8.1f ps at %s" $when $corner \
+          [dict get {max setup min hold} $delay] {*}$item]
+      }
     }
   }
+  return $result
 }
-eco_report before
+set before [eco_report before]
 
 # keep the placed cells, and each net's pins and each cell's place
 # A net whose pins change (a hold buffer splits it) or whose cells move or
@@ -117,6 +141,169 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set net_state [$net getName] [net_pins $net]
 }
+
+# the hold loop's and the rebalance's settings and helpers
+set setup_floor [dict get $eco_settings ECO_SETUP_FLOOR]
+set delay_ratio [dict get $eco_settings ECO_DELAY_RATIO]
+set buffer_cell BUFx2_ASAP7_75t_R
+# A buffer in front of an endpoint cost 28.7 to 29.1 ps of setup at SS in
+# the ECO's first try of run 016; an endpoint gets one only where its setup
+# slack is at least the floor and this cost.
+set buffer_cost 30
+# delay cells by what an endpoint misses, in ps, and the faster cells
+# that replace them, slowest first
+set hold_cells {10 HB1xp67_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 30 HB3xp67_ASAP7_75t_R 1e6 HB4xp67_ASAP7_75t_R}
+set faster [list HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R $buffer_cell]
+# An endpoint has a path in each path group that reaches it (a scan input:
+# core_clk's and scan_clk's), so its slack is the least of them; the first
+# try of run 016 read only the first group's and missed a hold miss of
+# 0.5 ps in the other.
+proc least_slack {paths} {
+  set least 1e6
+  foreach path $paths {
+    set least [expr {min($least, [sta::time_sta_ui [$path slack]])}]
+  }
+  return $least
+}
+proc setup_slack_at {pin} {
+  return [least_slack [find_timing_paths -path_delay max -to $pin -group_path_count 1]]
+}
+proc hold_slack_at {pin} {
+  return [least_slack [find_timing_paths -path_delay min -to $pin -group_path_count 1]]
+}
+# The hold cells: the delay cells, and the buffers that the flow's and the
+# ECO's hold repairs inserted (named hold* by the resizer, eco_hold_* here).
+proc is_hold_cell {inst} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  return [expr {[string match HB*xp67_ASAP7_75t_* $master] ||
+    ([string match BUFx2_ASAP7_75t_* $master] && [regexp {^(hold\d+|eco_hold_\d+)$} $name])}]
+}
+# The faster cells that may replace a hold cell, slowest first: the delay
+# cells down to the buffer, then the buffer's faster threshold voltages.
+set faster_hold [list HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
+  HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL]
+
+# The hold cells on an endpoint's worst setup path at SS from which the
+# path runs to this endpoint alone (every net after them has one load), so
+# that a change to them moves no other endpoint's timing; slowest first.
+proc exclusive_hold_cells {pin} {
+  global faster_hold
+  set worst {}
+  set least 1e6
+  foreach path [find_timing_paths -corner slow -path_delay max -to $pin -group_path_count 1] {
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$slack < $least} {
+      set least $slack
+      set worst [[$path path] pins]
+    }
+  }
+  set cells {}
+  set alone 1
+  foreach path_pin [lreverse $worst] {
+    if {[$path_pin is_top_level_port]} continue
+    set iterm [sta::sta_to_db_pin $path_pin]
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      set alone 0
+    }
+    if {!$alone} break
+    set inst [$iterm getInst]
+    if {[is_hold_cell $inst] && [lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {
+    global faster_hold
+    expr {[lsearch $faster_hold [[$a getMaster] getName]] - [lsearch $faster_hold [[$b getMaster] getName]]}
+  }}} $cells]
+}
+
+# give setup back from the hold cells of the endpoints that still miss it
+# A path that holds delay cells for hold (the scan_in ports' paths, whose
+# hold at FF and setup at SS leave a narrow window) gets its setup back by
+# swapping those cells for faster ones, one step at a time, slowest first;
+# a step is kept only while the endpoint's hold, at the worse corner, stays
+# at the margin or above. A swap keeps every net and its extracted wires.
+# It runs after the setup passes and again after the hold repairs.
+proc rebalance_setup {when floor margin} {
+  global faster_hold
+  set db [ord::get_db]
+  set ends [find_timing_paths -corner slow -path_delay max -slack_max $floor \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set pins [lmap end $ends {$end pin}]
+  set swaps 0
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set cells [exclusive_hold_cells $pin]
+    set setup [setup_slack_at $pin]
+    set start $setup
+    foreach inst $cells {
+      set index [lsearch $faster_hold [[$inst getMaster] getName]]
+      if {$index < 0} continue
+      while {$setup < $floor && $index < [llength $faster_hold] - 1} {
+        set old [[$inst getMaster] getName]
+        incr index
+        $inst swapMaster [$db findMaster [lindex $faster_hold $index]]
+        if {[hold_slack_at $pin] < $margin} {
+          $inst swapMaster [$db findMaster $old]
+          break
+        }
+        set setup [setup_slack_at $pin]
+        incr swaps
+      }
+      if {$setup >= $floor} break
+    }
+    puts [format "eco: %s: %s: setup %.1f ps, %d hold cells on its path; after their swaps setup %.1f ps, hold %.1f ps" \
+      $when $name $start [llength $cells] $setup [hold_slack_at $pin]]
+  }
+  puts "eco: $when: [llength $pins] endpoints under the setup floor, $swaps hold cells swapped for faster ones"
+}
+
+# repair setup on the extracted wires
+# Sizing and swapping only (the buffering moves build their load trees
+# from the global routes and stopped at the first move with GRT-0703 in
+# run 015), and no pin swaps, so that every net keeps the pins that the
+# SPEF names and the extracted wires can be read again after each pass.
+# Each pass starts from the extracted view of the last; up to
+# ECO_SETUP_PASSES passes, until setup is met at SS or a pass gains
+# nothing.
+# The hold cells are kept out of these passes (dont_touch): in the first
+# try of run 016 the passes made the scan_in paths' delay cells and hold
+# buffers faster, and hold at FF then missed by up to 35.6 ps on five of
+# them. What they leave on such paths goes to the rebalance below.
+set setup_args [list -setup -setup_margin 0 -skip_last_gasp -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal -skip_pin_swap]
+set held {}
+foreach inst [$block getInsts] {
+  if {[is_hold_cell $inst] && ![$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 1
+  }
+}
+puts "eco: [llength $held] hold cells kept out of setup repair"
+
+set last [dict get $before slow max]
+for {set pass 1} {$pass <= [dict get $eco_settings ECO_SETUP_PASSES]} {incr pass} {
+  if {[lindex $last 1] == 0} break
+  if {[catch {repair_timing {*}$setup_args} message]} {
+    puts "eco: setup repair stopped: $message"
+  }
+  eco_report setup_${pass}_estimated
+  read_extracted
+  set now [dict get [eco_report setup_$pass] slow max]
+  if {[lindex $now 0] <= [lindex $last 0] && [lindex $now 1] >= [lindex $last 1]} {
+    set last $now
+    break
+  }
+  set last $now
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+rebalance_setup rebalance $setup_floor [dict get $eco_settings ECO_HOLD_MARGIN]
+eco_report after_rebalance
 
 # repair clock slew at the register clock pins
 # A leaf buffer that drives registers far from it gives them a slow clock
@@ -162,19 +349,15 @@ set left [dict size [register_clock_pins_over $clock_slew_bound]]
 puts "eco: $clock_fixes clock buffers added; $left clock nets still with register pins over $clock_slew_bound ps at the slow corner"
 eco_report after_clock
 
-# repair slew and setup
+# repair slew, and setup once more
 # The fanout trees that placement's repair built can be over the slew
-# limit once routed (run 014: 128 pins at SS), and setup misses by a few
-# tens of ps on the routed block; both are repaired before hold, so that
-# hold repair sees the final data paths.
+# limit once routed (run 014: 128 pins at SS); they are repaired before
+# hold, so that hold repair sees the final data paths, and setup is
+# repaired again on the paths that the new buffers touch.
 if {[catch {repair_design} message]} {
   puts "eco: design repair stopped: $message"
 }
-# Setup repair resizes and swaps only: its buffering moves build their
-# load trees from the global routes and stopped at the first move with
-# GRT-0703 (run 015), and in run 014 sizing alone had reached +0.3 ps.
-if {[catch {repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffering \
-    -skip_gate_cloning -skip_buffer_removal} message]} {
+if {[catch {repair_timing {*}$setup_args} message]} {
   puts "eco: setup repair stopped: $message"
 }
 eco_report after_setup
@@ -188,6 +371,11 @@ set margin [dict get $eco_settings ECO_HOLD_MARGIN]
 if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 5} message]} {
   puts "eco: hold repair stopped: $message"
 }
+eco_report after_hold_estimated
+# Read on a netlist that buffers have changed, the SPEF leaves out the pins
+# that are no longer on a net (STA-1651), and a split net keeps its whole
+# old wire: for hold, the driver's side is then as slow as it was.
+read_extracted
 eco_report after_hold
 
 # repair the hold endpoints that the resizer leaves
@@ -205,24 +393,14 @@ eco_report after_hold
 # the endpoints are found once a round, since a path found before a
 # netlist change is not valid after it (a segmentation fault in run 015),
 # and their pins stay valid.
-set setup_floor [dict get $eco_settings ECO_SETUP_FLOOR]
-set delay_ratio [dict get $eco_settings ECO_DELAY_RATIO]
-set buffer_cell BUFx2_ASAP7_75t_R
-# delay cells by what an endpoint misses, in ps, and the faster cells
-# that replace them, slowest first
-set hold_cells {10 HB1xp67_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 30 HB3xp67_ASAP7_75t_R 1e6 HB4xp67_ASAP7_75t_R}
-set faster [list HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R $buffer_cell]
-proc setup_slack_at {pin} {
-  set path [find_timing_paths -path_delay max -to $pin -group_path_count 1]
-  return [expr {[llength $path] ? [sta::time_sta_ui [[lindex $path 0] slack]] : 1e6}]
-}
-proc hold_slack_at {pin} {
-  set path [find_timing_paths -path_delay min -to $pin -group_path_count 1]
-  return [expr {[llength $path] ? [sta::time_sta_ui [[lindex $path 0] slack]] : 1e6}]
-}
 set hold_fixes 0
 set visits [dict create]
+set windows [dict create]
 for {set round 1} {$round <= 6} {incr round} {
+  # each round starts from the extracted wires
+  if {$round > 1} {
+    read_extracted
+  }
   set targets {}
   foreach end [find_timing_paths -path_delay min -slack_max $margin \
       -group_path_count 100000 -endpoint_path_count 1] {
@@ -243,7 +421,32 @@ for {set round 1} {$round <= 6} {incr round} {
       continue
     }
     set setup [setup_slack_at $pin]
-    if {$setup < $setup_floor + 10} {
+    # Where setup cannot pay for a buffer, the window is opened once: the
+    # slowest delay cell on the endpoint's own path is swapped for the
+    # buffer, which gives back about 75 ps at SS for about 21 ps at FF (an
+    # HB4 cell, run 015), and buffers then take hold back at about 2 ps of
+    # setup for each ps of hold. The swap is undone where setup still
+    # cannot pay for a buffer after it.
+    if {$setup < $setup_floor + $buffer_cost && ![dict exists $windows $name]} {
+      dict set windows $name 1
+      foreach inst [exclusive_hold_cells $pin] {
+        set old [[$inst getMaster] getName]
+        if {![string match HB*xp67_ASAP7_75t_* $old]} continue
+        $inst swapMaster [[ord::get_db] findMaster $buffer_cell]
+        set opened [setup_slack_at $pin]
+        puts [format "eco: hold: %s: window: %s %s swapped for %s, setup %.1f to %.1f ps, hold %.1f ps" \
+          $name [$inst getName] $old $buffer_cell $setup $opened [hold_slack_at $pin]]
+        if {$opened < $setup_floor + $buffer_cost} {
+          $inst swapMaster [[ord::get_db] findMaster $old]
+          puts "eco: hold: $name: window: swap undone"
+        } else {
+          set setup $opened
+          set miss [expr {$margin - [hold_slack_at $pin]}]
+        }
+        break
+      }
+    }
+    if {$setup < $setup_floor + $buffer_cost} {
       puts [format "eco: hold: %s misses by %.1f ps, setup slack %.1f ps, left" $name $miss $setup]
       dict set visits $name 6
       continue
@@ -280,7 +483,7 @@ for {set round 1} {$round <= 6} {incr round} {
       $inst swapMaster [[ord::get_db] findMaster $cell]
       set after [setup_slack_at $pin]
     }
-    if {$after < $setup_floor + 10} {
+    if {$after < $setup_floor + $buffer_cost} {
       dict set visits $name 6
     }
     puts [format "eco: hold: round %d: %s misses by %.1f ps (setup slack %.1f ps): %s %s, then hold %.1f ps and setup %.1f ps" \
@@ -289,7 +492,11 @@ for {set round 1} {$round <= 6} {incr round} {
   puts "eco: hold round $round: [llength $targets] endpoints within the margin, $inserted cells added"
 }
 puts "eco: $hold_fixes cells added after the resizer's hold repair"
+eco_report after_hold_cells_estimated
+read_extracted
 eco_report after_hold_cells
+rebalance_setup rebalance_last $setup_floor [dict get $eco_settings ECO_HOLD_MARGIN]
+eco_report after_rebalance_last
 report_check_types -max_slew -max_capacitance -violators
 
 # place the new and resized cells only

@@ -179,7 +179,7 @@ ECO_HOLD_MARGIN ?= 5
 # 0 on a block whose supply stacks an earlier ECO has widened
 ECO_PDN_VIAS ?= 1
 ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PDN_VIAS=$(ECO_PDN_VIAS)
-ECO_INPUTS = flow/eco.tcl flow/pdn_vias.tcl constraints/flow.sdc flow/route.mk flow/drt.mk flow/final_report_pre.tcl flow/supply_pins.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_refs.tcl flow/pdn_vias.tcl constraints/flow.sdc flow/route.mk flow/drt.mk flow/final_report_pre.tcl flow/supply_pins.tcl
 ECO_SOURCE = $(FLOW_WORK)/results/asap7/rma_engine/$(ECO_FROM)
 .PHONY: eco eco-run
 eco:
@@ -196,6 +196,7 @@ eco-run:
 	cp $(ECO_SOURCE)/6_final.spef $(FLOW_RESULTS)/6_eco_start.spef
 	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_eco_start.sdc
 	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_refs.tcl) RUN_LOG_NAME_STEM=6_eco_refs
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco $(ECO_SETTINGS)
 	test -f $(FLOW_RESULTS)/6_1_fill.odb -a -f $(FLOW_RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_report

@@ -248,3 +248,18 @@ Not covered
   each mode and corner.
 - The gates' ENA checks in shift mode stay as the timer builds them, although
   SE at 1 masks ENA.
+
+Sign-off's shift mode, read later
+---------------------------------
+
+The whole ``signoff`` run of run 015 (``v20e``) was read for this question
+in run 016. Its shift-mode hold report at FF
+(``build/signoff/v20e/timing/shift/FF/hold.rpt``) shows rising edges through
+the clock gates (``^ clock_gate_copy_45/GCLK``,
+``^ u_csr/g_queue[15].u_low1/u_gate/u_icg/GCLK``), and its table of
+endpoints (``sta.tsv``) holds a hold slack for each of the 21,913 SI pins in
+shift mode, as in func mode. The limit above is therefore one of the own
+check's timer only; no sign-off item rests on it, and ``signoff/pending``
+has no ``tool:`` row for it. ``make icg-probe`` was run again in run 016
+with the installed OpenSTA 3.1.0 and still passes only the falling edge
+with SE or ENA at 1.

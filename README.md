@@ -115,10 +115,14 @@ Open, each with its figure in `signoff/pending` where a check measures it
   minutes), the own physical checks, the scan and four-state simulations
   and the hand-off views (15.9 minutes). Release 1.0 has not been made,
   because the block is not signed off.
-- OpenSTA passes no rising edge through a clock gate whose SE is held at 1
-  by case analysis, so the own check holds the scan flops' SE pins at 1 in
-  shift mode instead of the `scan_en` port and then times all 21,913 scan
-  inputs (a `tool:` row under `physical_hold_scan`; runs/shift-mode-clock-gates.rst).
+- OpenSTA in OpenROAD, the own check's timer, passes no rising edge through
+  a clock gate whose SE is held at 1 by case analysis (`make icg-probe`,
+  seen again in run 016 with OpenSTA 3.1.0), so the own check holds the
+  scan flops' SE pins at 1 in shift mode instead of the `scan_en` port and
+  then times all 21,913 scan inputs. Sign-off's shift-mode timing shows
+  rising edges through the clock gates and a hold slack at all 21,913 scan
+  inputs (run 015), so no sign-off item rests on this and no `tool:` row
+  stands (runs/shift-mode-clock-gates.rst).
 - The extra shift run that catches the `scan_en` mutant is not counted at a
   release (29 of 30 there).
 
@@ -188,7 +192,7 @@ flow, whose global placement is timing-driven.
 |---|---|
 | `make flow` | synthesis to GDS; a stage reruns only when the content of its inputs changed |
 | `make route-rounds DRT_ROUNDS=N`, `make route-finish` | N rounds of detailed routing, from global routing or from the saved route, for a route that takes more than one session; then filler and the route views |
-| `make signoff` | `make flow`, the ECO on the routed block (`make eco` into the variant `FLOW_VARIANT-eco`), then the whole `signoff` run in both modes and the own checks below on that variant; fails at the end if any step failed |
+| `make signoff` | `make flow`, the ECO on the routed block twice (`make eco` into `FLOW_VARIANT-eco1`, with the supply stacks' V5 cuts, and from there into `FLOW_VARIANT-eco`), then the whole `signoff` run in both modes and the own checks below on that variant; fails at the end if any step failed |
 | `make check-physical` | SLVT share, clocked registers, insertion and skew, hold-buffer area and hold by class, utilization and aspect, per corner and mode |
 | `make check-place-faults FLOW_VARIANT=ci` | the placement checks on damaged copies of CI's placed database (no supply connection rules, one register without a clock) |
 | `make scan-shift`, `make four-state` | scan shift through all 24 chains and the four-state reset simulation |
@@ -201,7 +205,7 @@ flow, whose global placement is timing-driven.
 | `make placed-gds` | a GDS of a placed block (cells, macros and grid, no signal wires) as variant `X-placed`, for judging the grid with `signoff run --only drc` before routing |
 | `make check-supply` | every power and ground pin of the final database is on a supply net (fails on `v20`, passes on `v20f`) |
 | `make trunk-layers` | the clock trunk's nets by layer, from the guides and the routed wires (`TRUNK_STAGE`) |
-| `make eco` | ECO on a routed block, written as a new variant (`FLOW_VARIANT=NEW ECO_FROM=OLD`): clock buffers for far registers over the clock slew bound, slew and setup repair, hold repair with delay cells or buffers at the endpoints the resizer leaves, V5 cuts in the supply stacks (flow/pdn_vias.tcl), then the changed nets routed again (run 015) |
+| `make eco` | ECO on a routed block, written as a new variant (`FLOW_VARIANT=NEW ECO_FROM=OLD`): the port budgets' reference registers chosen again on the extracted block (flow/eco_refs.tcl), setup repair by sizing in passes checked on the extracted wires with the hold cells kept out, faster hold cells where a path still misses setup, clock buffers for far registers over the clock slew bound, slew repair, hold repair with delay cells or buffers at the endpoints the resizer leaves, V5 cuts in the supply stacks (flow/pdn_vias.tcl, `ECO_PDN_VIAS=1`), then the changed nets routed again (runs 015, 016) |
 | `make grt-timing`, `make grt-groups`, `make grt-balance-trial`, `make hold-by-group`, `make macro-pin-sides`, `make clock-stages` | analysis sessions behind figures of the run records: timing and clock arrival by balance group with global-route parasitics, a trial of balancing there (stops with ORD-2018, run 009), failing hold endpoints by clock group after the tree, where the logic on each macro bus lies, and the clock insertion split at the balance groups' roots after the tree |
 
 Each own check has a `-fault` or `-faults` target that shows it failing on a
