@@ -17,9 +17,8 @@
 # block (Makefile).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] pdn_vias.tcl]
-# Settings of earlier stages, which the final stage's variables leave out:
-# the detailed placement padding, the filler cells and the router's last
-# round (the router's default when the flow gives none).
+# A setting of an earlier stage, which the final stage's variables leave
+# out: the detailed placement padding.
 set detail_pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 # The ECO's own settings are read here too, ahead of the erasing.
 set eco_settings [dict create ECO_HOLD_MARGIN 5 ECO_CLOCK_SLEW 55 \
@@ -30,11 +29,6 @@ foreach name [dict keys $eco_settings] {
     dict set eco_settings $name $::env($name)
   }
   puts "eco: $name = [dict get $eco_settings $name]"
-}
-set fill_cells $::env(FILL_CELLS)
-set route_end_args {}
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  set route_end_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 }
 erase_non_stage_variables final
 load_design 6_eco_start.odb 6_eco_start.sdc
@@ -559,53 +553,12 @@ if {[dict get $eco_settings ECO_PDN_VIAS]} {
   add_stack_cuts {VDD VSS} 0.3
 }
 
-# route the changed nets
+# finish the global routes of the changed nets
+# The detailed route runs in a session of its own (flow/eco_route.tcl),
+# which reads the placed database written here: in this session the timer
+# holds the extracted parasitics of both corners, read again after each
+# repair, and the router's first round here grew past the machine's 47 GB
+# (killed by the kernel in run 016).
 global_route -end_incremental
 global_connect
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_end_args]
-# the placed and unrouted ECO, for a restart of the routing alone
 orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
-# A routed block can stop with DRT-1231 (a pin without an access point)
-# on a net whose wires were kept (run 015: the SE pin of a register in
-# u_get_release, after the whole first round). The wires of that net are
-# then taken up too and the router runs again, up to three times. Taking
-# up every wire and routing the block again, as the first version did,
-# is a whole detailed route (93 minutes in run 014) and is not done here.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} break
-  puts "eco: detailed routing stopped: $message"
-  if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
-    error "eco: detailed routing failed: $message"
-  }
-  # the pin is named in the log line before the error
-  set pin_name ""
-  set log [open $::env(LOG_DIR)/6_eco.log]
-  foreach line [split [read $log] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> found]} {
-      set pin_name $found
-    }
-  }
-  close $log
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {"\\" ""} $pin_name]]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco: DRT-1231 on a pin that is not found: '$pin_name'"
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco: wires of [$net getName] taken up after DRT-1231 on $pin_name"
-}
-if {![design_is_routed]} {
-  error "eco: unrouted nets are left"
-}
-
-# fill and write
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

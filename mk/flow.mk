@@ -179,7 +179,7 @@ ECO_HOLD_MARGIN ?= 5
 # 0 on a block whose supply stacks an earlier ECO has widened
 ECO_PDN_VIAS ?= 1
 ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PDN_VIAS=$(ECO_PDN_VIAS)
-ECO_INPUTS = flow/eco.tcl flow/eco_refs.tcl flow/pdn_vias.tcl constraints/flow.sdc flow/route.mk flow/drt.mk flow/final_report_pre.tcl flow/supply_pins.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_refs.tcl flow/eco_route.tcl flow/pdn_vias.tcl constraints/flow.sdc flow/route.mk flow/drt.mk flow/final_report_pre.tcl flow/supply_pins.tcl
 ECO_SOURCE = $(FLOW_WORK)/results/asap7/rma_engine/$(ECO_FROM)
 .PHONY: eco eco-run
 eco:
@@ -198,6 +198,16 @@ eco-run:
 	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_refs.tcl) RUN_LOG_NAME_STEM=6_eco_refs
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco $(ECO_SETTINGS)
+	test -f $(FLOW_RESULTS)/6_eco_placed.odb
+	$(MAKE) --no-print-directory eco-route-run
+
+# The ECO's detailed route, fill, final report and GDS, from its placed
+# database (also to restart them alone: make eco-route-run FLOW_VARIANT=NEW)
+.PHONY: eco-route-run
+eco-route-run:
+	test -f $(FLOW_RESULTS)/6_eco_placed.odb -a -f $(FLOW_RESULTS)/6_eco_start.sdc
+	rm -f $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=6_eco_route
 	test -f $(FLOW_RESULTS)/6_1_fill.odb -a -f $(FLOW_RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_report
 	$(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'

@@ -1,0 +1,68 @@
+# Detailed route of an ECO
+#
+# Run by make eco (mk/flow.mk) after flow/eco.tcl, in a session of its own:
+# reads the ECO's placed database (6_eco_placed.odb, with the global routes
+# of its changed nets), routes the nets that have no wires, places the
+# filler cells and writes 6_1_fill.odb and 6_1_fill.sdc, from which the
+# flow's final report and GDS steps make the variant's final views.
+source $::env(SCRIPTS_DIR)/load.tcl
+# Settings of earlier stages, which the final stage's variables leave out:
+# the filler cells and the router's last round (the router's default when
+# the flow gives none).
+set fill_cells $::env(FILL_CELLS)
+set route_end_args {}
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  set route_end_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+}
+erase_non_stage_variables final
+load_design 6_eco_placed.odb 6_eco_start.sdc
+set block [ord::get_db_block]
+# the routing layers, as in the ECO's session (the detailed router refuses
+# its own layer options, DRT-0509 in run 014)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_end_args]
+# A routed block can stop with DRT-1231 (a pin without an access point)
+# on a net whose wires were kept (run 015: the SE pin of a register in
+# u_get_release, after the whole first round). The wires of that net are
+# then taken up too and the router runs again, up to three times. Taking
+# up every wire and routing the block again, as the first version did,
+# is a whole detailed route (93 minutes in run 014) and is not done here.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} break
+  puts "eco route: detailed routing stopped: $message"
+  if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
+    error "eco route: detailed routing failed: $message"
+  }
+  # the pin is named in the log line before the error
+  set pin_name ""
+  set log [open $::env(LOG_DIR)/6_eco_route.log]
+  foreach line [split [read $log] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> found]} {
+      set pin_name $found
+    }
+  }
+  close $log
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {"\\" ""} $pin_name]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco route: DRT-1231 on a pin that is not found: '$pin_name'"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco route: wires of [$net getName] taken up after DRT-1231 on $pin_name"
+}
+if {![design_is_routed]} {
+  error "eco route: unrouted nets are left"
+}
+
+# fill and write
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
