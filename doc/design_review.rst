@@ -192,7 +192,8 @@ First review
        single V5 cut in each of the context's supply stacks; with six-cut V5
        levels (flow/pdn_vias.tcl) the same database drops 2.27% on VSS and
        2.28% on VDD (run 015, ``v20v``, ``signoff run --only ir``), and the
-       ECO adds those cuts.
+       ECO adds those cuts. The whole sign-off's ir check passes on the
+       ECO's blocks: 2.28% (runs 015, ``v20e``, and 016, ``v20e2``).
    * - DR-19
      - The shipped fakeram models OR each write into the old word, so a reused
        slot held the OR of two tags' data.

@@ -1132,4 +1132,9 @@ clock trunk cells (fixed in the final stage, ``v20f``). The own physical
 checks, the scan shift and four-state simulations and the hand-off views
 ran on that final database; the shift and four-state simulations pass.
 Run 015 takes that block through the scripted ECO (``v20e``); its record
-gives what the ECO repaired and what sign-off found on it.
+gives what the ECO repaired and what sign-off found on it. Run 016 takes
+``v20e`` through the ECO a second time (``v20e2``): SIGNOFF FAIL with 27
+checks passed, failing on slack alone, where hold misses by 2.1 ps at FF
+on one scan input fed from ``scan_in[0]`` and setup is met everywhere
+(+0.7 ps at SS); the scan shift and four-state simulations pass on its
+final netlist.

@@ -164,3 +164,17 @@ is not yet repaired. Area is the standard cells without taps.
      - 1,384 router markers after 64 rounds of the ECO's route; sign-off's
        routing, drc and lvs pass
      - not measured
+   * - :doc:`016 <016-eco-second-pass>`
+     - a second ECO pass on ``v20e`` (``v20e2``): reference registers
+       chosen on the extracted block, sizing checked on the extracted
+       wires with the hold cells kept out, faster hold cells for setup,
+       the route in a session of its own; the whole ``signoff`` run on it
+     - +0.7 at sign-off (SS, func mode; u_htx head_data[39])
+     - 0 at sign-off
+     - -2.1 at sign-off in shift mode, -0.9 in func mode (FF), one
+       endpoint
+     - not rerun (the ECO's incremental global route)
+     - 0 router violations after four rounds of the ECO's route in 63
+       minutes on 8 threads, peak 40.4 GB; sign-off's routing, drc and lvs
+       pass
+     - 18,220.1

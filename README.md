@@ -8,23 +8,24 @@ retires each descriptor in order, writes a completion entry and raises MSI-X. Th
 block is a flat strip with seven SRAM macros between the host-side controller
 (south) and the fabric-side controller (north).
 
-![Final GDS of run 014 (v20), drawn with the kit's layer colours](runs/014-final-gds-v20.png)
+![Final GDS of run 016 (v20e2), drawn with the kit's layer colours](runs/016-final-gds-v20e2.png)
 
-The block is **not signed off**. Run 015 took the routed block of run 014
-(`v20f`) through the scripted ECO (`make eco`, variant `v20e`) and ran the
+The block is **not signed off**. Run 016 took the block of run 015
+(`v20e`) through the scripted ECO a second time (`make eco`, variant
+`v20e2`), with its detailed route in a session of its own, and ran the
 whole `signoff` command on it in modes `func` and `shift` at SS, TT and FF
-(52 minutes, with `--record`): SIGNOFF FAIL, 24 checks passed. The one
-miss left is setup: -52.1 ps at SS in func mode on 149 endpoints (the
-worst from `scan_in[12]`, on a path where the ECO added buffers for
-hold). Hold now passes in both modes at every corner (+1.4 ps at FF in
-shift mode), no pin is over the slew limit, the register clock slew is
-51.2 ps at TT (limit 60), the static drop is 2.28% (V5 cuts added to the
-supply stacks, flow/pdn_vias.tcl), and routing, DRC and LVS pass,
-although the ECO's own detailed route ended with 1,384 router markers
-that did not clear in 64 rounds. The own checks on `v20e` pass hold by
-class in both modes at every corner; the clock tree still misses its
-insertion limit (504.7 ps at SS against 350) and `core_clk`'s skew limit
-by 0.6 ps (80.6 against 80).
+(58 minutes, with `--record`): SIGNOFF FAIL, 27 checks passed, failed:
+slack. Setup is met in both modes at every corner (+0.7 ps at SS in func
+mode). Hold misses on one endpoint of 45,087: `scan_in[0]` to the scan
+input of `u_ring/u_mem/read_data[65]`, by 2.1 ps at FF in shift mode and
+0.9 ps in func mode, now a row in `signoff/pending`; the run's other
+slack item was the stale setup row, since removed. No pin is over the slew
+limit, the register clock slew is 48.8 ps at TT (limit 60), the port
+registers lie within 29.6 ps of their mean, the static drop is 2.28%, and
+routing, DRC and LVS pass; the ECO's route ended with no violation. The
+own checks on `v20e2` pass hold by class in both modes at every corner
+and `core_clk`'s skew (78.9 ps against 80); the clock tree still misses
+its insertion limit (503.1 ps at SS against 350).
 
 The RTL is frozen at commit 9308882, with a die of 424.44 x 107.73 um and a core
 of 422.28 x 105.57 um (see the floorplan section of the specification). Two
@@ -46,18 +47,18 @@ needs a reason from a report, a review or a failing test.
 | RTL coverage, in CI | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage`, d3f9f3a |
 | size | about 50,000 cells (estimate) | 106,267 instances synthesized, 127,063 standard cells in the final database (fill, taps and macros aside) | run 014 (`v20`) |
 | utilization at the floorplan and aspect | 54%, 4:1 | 52.9%, 4.00 | `make check-physical`, run 010 (`v13`) |
-| SLVT share of cells | at most 25% | 13.8% in the final database | `make check-physical`, run 014 (`v20`) |
+| SLVT share of cells | at most 25% | 14.02% in the final database | `make check-physical`, run 016 (`v20e2`), 4a7d9e5 |
 | scan chains of at most 1,000 flops, 24 chains | 1,000 | 911 on `core_clk` (22 chains of 894 to 911), 951 on `half_clk` (950 and 951); the shift simulation passes on all 24 chains of the placed netlist | `make check-floorplan`, `make scan-shift`, variant `s24` placed, e14d5e0 |
-| insertion delay, slow corner | at most 350 ps | `core_clk` 504.7 ps, `half_clk` 469.3 ps, `scan_clk` 530.0 ps (own check, routed and extracted) (open) | run 015 (`v20e`) |
-| skew within a domain, slow corner | at most 80 ps | `core_clk` 80.6 ps (open), `half_clk` 30.5 ps, `scan_clk` 80.6 ps (open) (own check, routed and extracted) | run 015 (`v20e`) |
-| skew between the domains at crossing registers | at most 80 ps | -22.6 to 28.1 ps at SS over 2,987 pairs (own check, routed and extracted) | run 014 (`v20`) |
+| insertion delay, slow corner | at most 350 ps | `core_clk` 503.1 ps, `half_clk` 469.2 ps, `scan_clk` 528.4 ps (own check, routed and extracted) (open) | run 016 (`v20e2`), 4a7d9e5 |
+| skew within a domain, slow corner | at most 80 ps | `core_clk` 78.9 ps, `half_clk` 30.4 ps, `scan_clk` 78.9 ps (own check, routed and extracted) | run 016 (`v20e2`), 4a7d9e5 |
+| skew between the domains at crossing registers | at most 80 ps | -22.6 to 28.1 ps at SS over 2,980 pairs (own check, routed and extracted) | run 016 (`v20e2`), 4a7d9e5 |
 | setup after the tree, slow corner | 0 ps at sign-off | -0.9 ps on 6 endpoints (`core_clk`), +6.1 ps (`half_clk`), flow constraints, placement estimates (`v19`) | run 012, e0e63a6 |
 | hold after the tree | 0 ps at sign-off | -12.3 ps on 13 endpoints (`core_clk`, FF) after repair with 14,889 hold buffers (1,519.3 um2), placement estimates (`v19`) | run 012, e0e63a6 |
-| hold buffers and delay cells | under 10% of cell area | 9.39% (1,709.8 of 18,200.4 um2) | `make check-physical`, run 014 (`v20`) |
+| hold buffers and delay cells | under 10% of cell area | 9.46% (1,723.7 of 18,220.1 um2) | `make check-physical`, run 016 (`v20e2`), 4a7d9e5 |
 | global routing overflow | none | 0, 28.42% of the resources used (`v20`) | runs 012, 014 |
 | setup and hold with global-route parasitics | 0 ps at sign-off | after repair there: setup -5.9 ps (SS), hold -22.4 ps (FF) (`v20`); -12.9 and -18.5 ps (`v19`) | `make grt-timing`, runs 012 and 014 |
-| detailed routing | no violation | 0 after nine rounds, 93 minutes on 12 threads, peak 43.8 GB (aim: 40 GB) (`v20`) | run 014 |
-| setup and hold at sign-off in both modes, slew, DRC, LVS, IR, power | `signoff` | SIGNOFF FAIL (24 passed): setup -52.1 ps (SS, func, 149 endpoints); hold met (+1.4 ps, FF, shift), slew and clock slew (51.2 ps at TT) met, drop 2.28%, DRC, LVS and routing pass, power 85.6 mW | run 015 (`v20e`) |
+| detailed routing | no violation | 0 after nine rounds, 93 minutes on 12 threads, peak 43.8 GB (aim: 40 GB) (`v20`); the ECO's route: 0 after four rounds, 63 minutes on 8 threads, peak 40.4 GB (`v20e2`) | runs 014, 016 |
+| setup and hold at sign-off in both modes, slew, DRC, LVS, IR, power | `signoff` | SIGNOFF FAIL (27 passed, failed: slack): setup met (+0.7 ps, SS, func); hold -2.1 ps (FF, shift) and -0.9 ps (FF, func) on one endpoint; slew met, clock slew 48.8 ps at TT, port registers within 29.6 ps, drop 2.28%, DRC, LVS and routing pass, power 85.6 mW | run 016 (`v20e2`), 4a7d9e5 |
 
 ## Status
 
@@ -65,13 +66,13 @@ Closed: the full-size RTL (64 tags, seven macros) passes its five bench runs
 under `signoff`, with coverage and mutants above their bars, and coverage runs
 in CI. The protocol models pass with their seeded faults caught. Every macro
 stands upright with its pins facing its logic, and the router reaches all of
-them (DR-20). In the whole `signoff` run of run 014 on the routed block
-(`v20`) these checks passed: lock, design, bench, coverage, mutants, gatesim
-(synthesized and final netlist), size, equiv, structure, crossings, rtl,
-placement, macros, power, corners, parasitics, sdc, constrained,
-exceptions and goals; routing, DRC and LVS found nothing (each failed
-only on its old pending row, now removed), and the skew
-between the domains at crossing registers is within 28.1 ps. Detailed
+them (DR-20). In the whole `signoff` run of run 016 on the routed block
+(`v20e2`) every check but slack passed (27): lock, placement, size,
+structure, design, grid, crossings, equiv, bench, coverage, lvs,
+electrical, parasitics, corners, macros, power, gatesim (synthesized and
+final netlist), ir, drc, mutants, routing, rtl, exceptions, clocks,
+constrained, sdc and goals, and the skew between the domains at crossing
+registers is within 28.1 ps. Detailed
 routing converges in one session. The 24 chains of the placed variant `s24` hold at most
 951 flops each, and the shift and four-state simulations pass on its netlist.
 On `v20f`'s final netlist the shift simulation passes on all 24 chains
@@ -82,39 +83,54 @@ checks, the hand-off views and `make signoff` are written, each check with a
 fault target that has been seen to fail.
 
 Open, each with its figure in `signoff/pending` where a check measures it
-(run 014, `v20`, or run 015, `v20e`, as named):
+(run 016, `v20e2`, unless named):
 
-- The clock tree misses its insertion limit: 504.7 ps at SS on `core_clk`
-  (469.3 on `half_clk`, 530.0 on `scan_clk`) against 350 ps, and `core_clk`
-  spreads 80.6 ps against 80 (run 015; 517.2 and 93.7 ps in run 014). The port, the root mux and the trunk take
+- Hold misses at FF on one endpoint, by 2.1 ps in shift mode and 0.9 ps
+  in func mode: `scan_in[0]` to `u_ring/u_mem/read_data[65]`'s scan input,
+  a port path whose setup at SS (+10.8 ps) and hold at FF leave a window
+  of about 9 ps. The second ECO pass (run 016) met setup everywhere and
+  every other hold endpoint; on this path it swapped the port's HB4
+  delay cell for a buffer and added buffers, each worth about 12 ps of
+  hold at FF for 29 ps of setup at SS. An HB1 delay cell gave 17.5 ps for
+  31.9 ps in the same run. In the ECO's timing of `v20e2` (a probe,
+  run 016), the path's SLVT input buffer swapped to LVT gives hold -0.0
+  ps with setup +2.9 ps, and to RVT hold +3.5 ps with setup -10.5 ps; an
+  HB1 cell in place of one of the buffers has not been tried.
+- The clock tree misses its insertion limit: 503.1 ps at SS on `core_clk`
+  (469.2 on `half_clk`, 528.4 on `scan_clk`) against 350 ps (run 016; 517.2
+  ps in run 014); skew is now within its limit (78.9 ps on `core_clk`).
+  The port, the root mux and the trunk take
   259 to 264 ps to the tap outputs (plan: 170). The latest registers
   (`u_reasm/write_tag`) and the 16 clock pins over the slew limit in run
   014 (now fed by the ECO's clock buffers) are
   driven by leaf buffers of the gate copies 75 to 90 um away, across the
   back-to-back bank pair. It stands, with this cause in `signoff/pending`;
   the best of three designs (run 012), and the limit does not move.
-- Setup misses by 52.1 ps at SS in func mode on 149 endpoints after the
-  ECO (run 015, `v20e`; before it -33.8 ps on 167). The worst are
-  `scan_in` paths whose hold at FF and setup at SS leave a few ps beside
-  the port's HB4 delay cell, where the ECO added buffers for hold, timed
-  on placement estimates for the nets it changed. A second ECO pass on
-  the extracted wires, choosing each cell by its cost before inserting
-  it, has not been run.
-- The ECO's detailed route ends with 1,384 router markers (shorts and
-  end-of-line rules on M2, M3 and M6, on nets it routed again) that did
-  not clear from its third round to its 64th; sign-off's routing, DRC and
-  LVS pass on it. Its first two rounds sweep the whole die (26 minutes
-  each at about 44 GB), and it stopped twice on DRT-1231 at one register's
-  SE pin, cured by taking up that net's wires.
-- Detailed routing needs 43.8 GB at its peak on 12 threads, over the 40 GB
-  that the closure aims at; it took 3 hours 2 minutes in an earlier session
-  where other flow runs shared the cores, and 93 minutes alone.
+- The ECO's detailed route now runs in a session of its own and ends with
+  no violation (four rounds, 63 minutes, run 016), but its first two
+  rounds still sweep the whole die (about 30 minutes each) and its peak is
+  40.4 GB on 8 threads, at the 40 GB that the closure aims at. In the
+  ECO's own session it grew past the machine's 47 GB and was killed (run
+  016); in run 015 it kept 1,384 markers from its third round to its 64th.
+- The flow's own detailed route needs 43.8 GB at its peak on 12 threads,
+  over the 40 GB aim (run 014: 93 minutes alone).
+- The ECO's slew step (`repair_design`) stops with RSZ-0074 (a tree from
+  the global routes) on the incremental global routing, so the ECO repairs
+  no slew; sign-off finds no slew miss on `v20e2` (run 016). Its second
+  sizing step, after the slew step, does not keep the hold cells out, and
+  it made one scan input miss hold by 23.7 ps, which the hold loop then
+  repaired (run 016).
 - `make signoff` has not yet been run in one go from a clean checkout. Run
   014 ran its parts one after another in one session: the flow from an
   empty build folder (2 hours 38 minutes), the whole `signoff` run (45.6
   minutes), the own physical checks, the scan and four-state simulations
-  and the hand-off views (15.9 minutes). Release 1.0 has not been made,
-  because the block is not signed off.
+  and the hand-off views (15.9 minutes). It now runs the ECO twice; the
+  block of run 016 is the present ECO's pass over run 015's, whose own
+  pass ran the ECO of commit 944d180, so a clean `make signoff` will not
+  give the same cells. On `v20e2` the scan shift simulation passes on all
+  24 chains (894 to 951 flops) and the four-state simulation passes (run
+  016). Release 1.0 has not been made, because
+  the block is not signed off.
 - OpenSTA in OpenROAD, the own check's timer, passes no rising edge through
   a clock gate whose SE is held at 1 by case analysis (`make icg-probe`,
   seen again in run 016 with OpenSTA 3.1.0), so the own check holds the
