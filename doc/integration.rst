@@ -62,7 +62,7 @@ and without exceptions. A crossing gets one core period for setup and zero
 cycles for hold. The constraints put both rising edges at time 0 on their pins
 with 10 ps of hold uncertainty. An offset that the chip adds between the two
 pins is therefore not covered, and it comes straight off the margin of the
-crossing registers (2,987 pairs in run 014). You must deliver each rising edge
+crossing registers (2,980 pairs in run 016). You must deliver each rising edge
 of ``half_clk`` together with a rising edge of ``core_clk`` at the pins. Which
 core edge it is does not matter, because the core side learns the phase from
 a flop in the half domain. The block declares no generated clock, so you can
@@ -74,26 +74,28 @@ while the clocks are stopped.
 
 None of the figures below is signed off, and insertion misses the
 specification's 350 ps in each layout so far. The figures are the own
-check's on routed and extracted layouts: run 010 (``v13``, the first tree)
-and run 014 (``v20``, the revised tree of run 012 with its clock pins at the
-north end).
+check's on routed and extracted layouts: run 010 (``v13``, the first tree),
+run 014 (``v20``, the revised tree of run 012 with its clock pins at the
+north end) and run 016 (``v20e2``, the same tree after two ECO passes),
+except the port registers' row, which is sign-off's ``clocks`` check.
 
-==========================================  =============  =============  =====
-Figure at SS (ps)                           Run 010        Run 014        Limit
-==========================================  =============  =============  =====
-latest ``core_clk`` arrival                 901.4          517.2          350
-latest ``half_clk`` arrival                 810.0          469.2          350
-latest ``scan_clk`` arrival, shift          885.3          542.6          350
-skew within ``core_clk``                    203.4          93.7           80
-skew within ``half_clk``                    119.8          30.4           80
-skew within ``scan_clk``, shift             195.6          93.7           80
-crossing registers, capture less launch     -99.4 to 86.4  -22.6 to 28.1  80
-``core_clk`` port registers from the mean   89.9           within limit   47.1
-==========================================  =============  =============  =====
+==========================================  =============  =============  =============  =====
+Figure at SS (ps)                           Run 010        Run 014        Run 016        Limit
+==========================================  =============  =============  =============  =====
+latest ``core_clk`` arrival                 901.4          517.2          503.1          350
+latest ``half_clk`` arrival                 810.0          469.2          469.2          350
+latest ``scan_clk`` arrival, shift          885.3          542.6          528.4          350
+skew within ``core_clk``                    203.4          93.7           78.9           80
+skew within ``half_clk``                    119.8          30.4           30.4           80
+skew within ``scan_clk``, shift             195.6          93.7           78.9           80
+crossing registers, capture less launch     -99.4 to 86.4  -22.6 to 28.1  -22.6 to 28.1  80
+``core_clk`` port registers from the mean   89.9           within limit   at most 29.6   47.1
+==========================================  =============  =============  =============  =====
 
-The mean clock arrival that sign-off reports for run 014 at SS is 408.8 ps
+The mean clock arrival that sign-off reports at SS is 408.8 ps
 on ``core_clk``, 409.9 ps on ``half_clk`` and 432.7 ps on ``scan_clk`` in
-shift mode.
+shift mode, the same in runs 014 and 016 (``sta.tsv``, its reference
+rows).
 
 Resets
 ------
@@ -201,9 +203,9 @@ lie is not given in the repository.
 Figure                      Value                                                 Source
 ==========================  ====================================================  =================
 current in each rail        about 150 mA at 95 mW and 0.63 V (estimate)           specification
-power on the workload       85.5 mW (estimate)                                    sign-off, run 014
-static drop                 ``VDD`` within 3%, ``VSS`` 3.08% (21.6 mV at the      sign-off, run 014
-                            tag context) against 3%, open (estimate)
+power on the workload       85.6 mW (estimate)                                    sign-off, run 016
+static drop                 2.28% (16.0 mV) against 3%, the worse of ``VDD``      sign-off, run 016
+                            and ``VSS`` (estimate)
 drop fed at each strap, SS  ``VDD`` 1.79%, ``VSS`` 3.44% at 91.2 mW (estimate)    flow, run 010
 ==========================  ====================================================  =================
 
@@ -228,15 +230,17 @@ Sign-off state
 --------------
 
 No corner is signed off. The whole ``signoff`` command ran on the present
-RTL in run 014, on ``v20`` (24 scan chains) in modes ``func`` and ``shift``
-at SS (0.63 V, 100 C), TT and FF. It gave SIGNOFF FAIL with 20 checks
-passed. Setup missed by 33.8 ps at SS and hold by 28.7 ps at FF; routing,
-DRC and LVS found nothing. Its drop figure is from ``v20f``, the same route
-whose final stage connects the supply pins of the clock trunk's cells.
+RTL in run 016, on ``v20e2`` (the routed block of run 014 after two ECO
+passes) in modes ``func`` and ``shift`` at SS (0.63 V, 100 C), TT and FF. It
+gave SIGNOFF FAIL with 27 checks passed and slack failed: setup is met
+(+0.7 ps at SS), and hold misses by 2.1 ps at FF in shift mode and 0.9 ps
+in func mode on one endpoint, the scan input of
+``u_ring/u_mem/read_data[65]`` fed from ``scan_in[0]``. Routing, DRC, LVS,
+slew, clock slew and the drop pass.
 
 ``make handoff`` wrote LEF, netlists, Liberty and SPEF for the three corners
-and the SDC of both modes from ``v20f``, and ``make handoff-check`` read them
-back (run 014). These views are of a block that fails sign-off. Their
+and the SDC of both modes from ``v20e2``, and ``make handoff-check`` read them
+back (HANDOFF CHECK PASS, run 016). These views are of a block that fails sign-off. Their
 Liberty uses the macros' typical view at each corner and their SPEF one RC
 corner for all three, which makes the macro arcs estimates.
 
@@ -245,21 +249,19 @@ What was not checked
 
 The failing sign-off items stand in ``signoff/pending`` with their figures.
 
-- Setup (-33.8 ps at SS on 167 endpoints), hold (-28.7 ps at FF), slew (128
-  pins at SS on two fanout trees) and clock slew (164.4 ps at TT on 16
-  register clock pins) miss in run 014. The hold ECO has not yet routed a
-  change.
-- Insertion delay and the skew of ``core_clk`` and ``scan_clk`` miss their
-  limits (see Clocks).
-- Hold by class misses at FF in run 014, by 1.5 ps across domains on one
-  endpoint, 0.6 ps at the macro pins (estimate), 25.8 ps on scan inputs
-  from the ``scan_in`` ports in shift mode (all 21,913 timed) and 13.9 ps on
-  other paths.
-- In shift mode the timer passes no rising edge through a clock gate while
-  ``scan_en`` is held at 1. The project's own check works around this by
-  holding the scan flops' SE pins at 1, and whether sign-off times those
-  registers has not been seen.
-- The ``VSS`` drop is 3.08% against 3%.
+- Hold misses at FF on the scan input of ``u_ring/u_mem/read_data[65]``
+  (2.1 ps in shift mode, 0.9 ps in func mode, run 016). Until it is
+  closed, hold there is met only if ``scan_in[0]`` changes at least 2.1 ps
+  after the mean clock arrival at FF, where the budget's minimum input
+  delay is 0.
+- Insertion delay misses its limit on every clock (see Clocks).
+- Hold by class, the own check, is met at SS, TT and FF in both modes in
+  run 016, with all 21,913 scan inputs timed in shift mode.
+- In shift mode the own check's timer passes no rising edge through a
+  clock gate while ``scan_en`` is held at 1, so the own check holds the
+  scan flops' SE pins at 1 instead. Sign-off's shift-mode timing does
+  clock those registers and gives a hold slack at all 21,913 scan inputs
+  (run 015).
 - Capture mode is not covered by the scan checks.
 - The hand-off check looks for obstructions on M1 to M7 only and does not
   check that they cover the whole outline.

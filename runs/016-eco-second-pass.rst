@@ -327,7 +327,13 @@ it did.
 
 After sign-off, on the same final database: ``make scan-shift`` passes on
 all 24 chains (894 to 951 flops, 21,913 flops) and ``make four-state``
-passes (43 control outputs known for 400 cycles after reset).
+passes (43 control outputs known for 400 cycles after reset), and
+``make handoff FLOW_VARIANT=v20e2`` then ``make handoff-check`` wrote the
+views and read them back::
+
+   handoff check: every view read has 2293 ports
+   handoff manifest: 12 files match
+   HANDOFF CHECK PASS build/handoff
 
 Not run on ``v20e2``
 --------------------

@@ -128,8 +128,8 @@ Open, each with its figure in `signoff/pending` where a check measures it
   block of run 016 is the present ECO's pass over run 015's, whose own
   pass ran the ECO of commit 944d180, so a clean `make signoff` will not
   give the same cells. On `v20e2` the scan shift simulation passes on all
-  24 chains (894 to 951 flops) and the four-state simulation passes (run
-  016). Release 1.0 has not been made, because
+  24 chains (894 to 951 flops), the four-state simulation passes, and its
+  hand-off views were written and read back (HANDOFF CHECK PASS, run 016). Release 1.0 has not been made, because
   the block is not signed off.
 - OpenSTA in OpenROAD, the own check's timer, passes no rising edge through
   a clock gate whose SE is held at 1 by case analysis (`make icg-probe`,
