@@ -5,12 +5,13 @@ This run takes the routed block of run 015 (``v20e``) through the scripted
 ECO a second time (``make eco FLOW_VARIANT=v20e2 ECO_FROM=v20e
 ECO_PDN_VIAS=0``; the supply stacks already have their V5 cuts) and judges
 the result with the whole ``signoff`` run. Thread count: 8
-(``FLOW_CORES``) throughout. Commit 935f16b holds the ECO as run here.
+(``FLOW_CORES``) throughout. Commit 935f16b holds the ECO as run here, and
+the route ran by flow/eco_route.tcl of commit 4a7d9e5 (see below).
 
 Why run 015's ECO missed
 ------------------------
 
-Three probe sessions on ``v20e`` (its final database, constraints and
+Two probe sessions on ``v20e`` (its final database, constraints and
 extracted SPEF at both corners, as the ECO reads them) compared the ECO's
 timing with sign-off's:
 
@@ -25,7 +26,7 @@ timing with sign-off's:
   +106.8 ps on the same resizes), where sign-off then read -31.5 ps on the
   same paths. After a hold buffer was inserted, its endpoint's hold read
   worse and its setup better than before (``slot_status[134][0]``: hold
-  -4.8 to -14.2 ps, setup 54.0 to 73.3 ps), so the loop added three
+  +0.2 to -14.2 ps, setup 54.0 to 73.3 ps), so the loop added three
   buffers where one would do, and that path's setup at SS went to
   -52.1 ps.
 - The port budgets count from the register nearest the mean clock
@@ -109,12 +110,15 @@ stopped there, the third was routed.
   buffers faster (354 threshold-voltage swaps, 13 upsizes), and hold at FF
   then missed by up to 35.6 ps on five scan inputs. The hold loop put a
   buffer where hold was met but within the margin
-  (``u_csr/g_queue[15].u_low1/value[4]``, setup 19.7 ps), and that took
-  its setup to -8.3 ps. Stopped; the hold cells are now kept out of sizing,
+  (``u_csr/g_queue[15].u_low1/value[4]``, setup 19.7 ps; the loop's own
+  reading after it was -9.0 ps), and setup then read -8.3 ps on one
+  endpoint. Stopped; the hold cells are now kept out of sizing,
   and a buffer needs 30 ps of setup beyond the floor.
-- Try 2 read only the first path group's slack at each endpoint: the
-  rebalance accepted swaps whose hold miss lay in the other group.
-  Stopped; slacks are now the least over the groups.
+- Try 2 read only the first path group's slack at each endpoint: at
+  ``read_data[65]`` the hold loop read +1.6 ps of hold where the report of
+  the same view read -0.5 ps in the other group, and the rebalance judged
+  its swaps the same way. Stopped; slacks are now the least over the
+  groups.
 - Try 3: the rebalance gave ``u_notify/slot_status[134][0]`` (the worst
   of run 015) its setup back, -25.5 to +27.6 ps, with hold +16.8 ps. The
   slew step stopped with RSZ-0074 (a tree from the global routes), and the
@@ -125,8 +129,9 @@ stopped there, the third was routed.
   97.5 ps, hold to -37.2 ps on the first), and three buffers then took
   its hold to -3.6 ps with 12.8 ps of setup left. A buffer gave 11 to
   12 ps of hold at FF for 29 ps of setup at SS here, and an HB1 delay cell
-  17.5 ps for 31.9 ps (``slot_status[134][0]`` in try 1), so the loop's
-  plain buffer is the weaker of the two for such a window.
+  12.5 ps for 31.9 ps (``slot_status[134][0]`` in try 1, hold +0.6 to
+  +13.1 ps), both read on the estimate that follows an insertion: neither
+  cell fits a window of a few ps.
 
 The logs of the two stopped tries were overwritten by the third (the
 flow's log of a variant has one name); the figures above were read from
@@ -226,10 +231,10 @@ at SS, hold -2.2 ps at FF) and then swaps the port's input buffer
      - -10.5 ps
      - +3.5 ps
 
-A threshold-voltage swap alone does not fit the window. From the cell
-figures of the third try, an HB1 delay cell in place of one of the five
-plain buffers would give about 5.9 ps more hold for about 2.9 ps of setup;
-it needs a place and a route, and was not tried.
+A threshold-voltage swap alone does not fit the window, and by the cell
+figures of the tries neither does another buffer or delay cell in front of
+the pin. What narrows the window is the capture register's late clock
+(below); a change at that branch was not tried.
 
 The verdict stage read again with the pending row removed
 (``CHECK_STAGE=verdict``, same results)::

@@ -90,12 +90,15 @@ Open, each with its figure in `signoff/pending` where a check measures it
   a port path whose setup at SS (+10.8 ps) and hold at FF leave a window
   of about 9 ps. The second ECO pass (run 016) met setup everywhere and
   every other hold endpoint; on this path it swapped the port's HB4
-  delay cell for a buffer and added buffers, each worth about 12 ps of
-  hold at FF for 29 ps of setup at SS. An HB1 delay cell gave 17.5 ps for
-  31.9 ps in the same run. In the ECO's timing of `v20e2` (a probe,
-  run 016), the path's SLVT input buffer swapped to LVT gives hold -0.0
-  ps with setup +2.9 ps, and to RVT hold +3.5 ps with setup -10.5 ps; an
-  HB1 cell in place of one of the buffers has not been tried.
+  delay cell for a buffer and added buffers, each worth about 11 to 12 ps
+  of hold at FF for 29 ps of setup at SS; an HB1 delay cell read about the
+  same (12.5 ps for 31.9 ps), so no cell in front of the pin fits. In the
+  ECO's timing of `v20e2` (a probe, run 016), the path's SLVT input buffer
+  swapped to LVT gives hold -0.0 ps with setup +2.9 ps, and to RVT hold
+  +3.5 ps with setup -10.5 ps. The window is narrow because the capture
+  register's clock arrives 84 ps after the mean at FF, through a branch
+  from the west tap whose one buffer stage takes 78 ps; that branch has
+  not been looked into.
 - The clock tree misses its insertion limit: 503.1 ps at SS on `core_clk`
   (469.2 on `half_clk`, 528.4 on `scan_clk`) against 350 ps (run 016; 517.2
   ps in run 014); skew is now within its limit (78.9 ps on `core_clk`).
