@@ -214,6 +214,103 @@ proc exclusive_hold_cells {pin} {
   }}} $cells]
 }
 
+# open a narrow window between hold at FF and setup at SS
+# An endpoint whose setup slack cannot pay for a buffer of the R threshold
+# voltage (about 29 ps at SS for 11.5 ps of hold at FF) may still have
+# room for a finer step. Probed on run 016's block at scan_in[0] to
+# u_ring/u_mem/read_data[65] SI (hold -2.2 ps at FF, setup 10.9 ps at
+# SS): a BUFx2 of the SL threshold voltage in front of the pin took hold
+# to 6.3 ps and setup to -6.4 ps, and swapping one R hold buffer on the
+# path for SL then gave back 11.1 ps at SS for 2.9 ps at FF (hold 3.4 ps,
+# setup 4.7 ps). So the endpoint gets such a buffer, and then the
+# threshold voltages of the hold cells on its own path (the new one among
+# them) are changed one step at a time, each time the step that raises
+# the lesser of its hold and setup slacks most, until no step raises it.
+# The buffer and the swaps are kept only where that lesser slack ends
+# above where it started; otherwise every swap is undone and the buffer
+# removed.
+set window_cell BUFx2_ASAP7_75t_SL
+proc vt_variants {master} {
+  set variants {}
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
+    foreach other {R L SL} {
+      if {$other ne $vt && [[ord::get_db] findMaster $stem$other] ne "NULL"} {
+        lappend variants $stem$other
+      }
+    }
+  }
+  return $variants
+}
+proc window_score {pin} {
+  return [expr {min([hold_slack_at $pin], [setup_slack_at $pin])}]
+}
+proc open_narrow_window {pin name x y buffer_name} {
+  global window_cell
+  set db [ord::get_db]
+  set start_hold [hold_slack_at $pin]
+  set start_setup [setup_slack_at $pin]
+  set start [expr {min($start_hold, $start_setup)}]
+  insert_buffer -buffer_cell $window_cell -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  set new ""
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set new [$iterm getInst]
+    }
+  }
+  if {$new eq "" || [[$new getMaster] getName] ne $window_cell} {
+    error "eco: no $window_cell drives $name after the insertion"
+  }
+  set cells [exclusive_hold_cells $pin]
+  if {[lsearch -exact $cells $new] < 0} {
+    lappend cells $new
+  }
+  set original [lmap inst $cells {[$inst getMaster] getName}]
+  set score [window_score $pin]
+  set steps 0
+  while {$steps < 20} {
+    set best_score $score
+    set best {}
+    foreach inst $cells {
+      set old [[$inst getMaster] getName]
+      foreach variant [vt_variants $old] {
+        $inst swapMaster [$db findMaster $variant]
+        set trial [window_score $pin]
+        if {$trial > $best_score + 0.05} {
+          set best_score $trial
+          set best [list $inst $variant]
+        }
+      }
+      $inst swapMaster [$db findMaster $old]
+    }
+    if {![llength $best]} break
+    lassign $best inst variant
+    $inst swapMaster [$db findMaster $variant]
+    set score $best_score
+    incr steps
+  }
+  set hold [hold_slack_at $pin]
+  set setup [setup_slack_at $pin]
+  if {$score > $start} {
+    puts [format "eco: hold: %s: narrow window: %s %s added and %d swaps on its path (%s): hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+      $name [$new getName] $window_cell $steps \
+      [join [lmap inst $cells {format "%s %s" [$inst getName] [[$inst getMaster] getName]}] ", "] \
+      $start_hold $hold $start_setup $setup]
+    return 1
+  }
+  foreach inst $cells master $original {
+    $inst swapMaster [$db findMaster $master]
+  }
+  set new_name [$new getName]
+  if {[llength [get_cells -quiet $new_name]] != 1} {
+    error "eco: the window buffer $new_name is not found for its removal"
+  }
+  remove_buffers [get_cells $new_name]
+  puts [format "eco: hold: %s: narrow window: no gain (best: hold %.1f ps, setup %.1f ps); buffer removed, hold %.1f ps, setup %.1f ps" \
+    $name $hold $setup [hold_slack_at $pin] [setup_slack_at $pin]]
+  return 0
+}
+
 # give setup back from the hold cells of the endpoints that still miss it
 # A path that holds delay cells for hold (the scan_in ports' paths, whose
 # hold at FF and setup at SS leave a narrow window) gets its setup back by
@@ -348,11 +445,25 @@ eco_report after_clock
 # limit once routed (run 014: 128 pins at SS); they are repaired before
 # hold, so that hold repair sees the final data paths, and setup is
 # repaired again on the paths that the new buffers touch.
+# The hold cells are kept out of this sizing as out of the passes above:
+# left in, it made a hold buffer on a g_vector[15] scan input faster and
+# hold there missed by 23.7 ps until the hold loop below mended it (run
+# 016).
 if {[catch {repair_design} message]} {
   puts "eco: design repair stopped: $message"
 }
+set held {}
+foreach inst [$block getInsts] {
+  if {[is_hold_cell $inst] && ![$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 1
+  }
+}
 if {[catch {repair_timing {*}$setup_args} message]} {
   puts "eco: setup repair stopped: $message"
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
 }
 eco_report after_setup
 
@@ -440,9 +551,19 @@ for {set round 1} {$round <= 6} {incr round} {
         break
       }
     }
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     if {$setup < $setup_floor + $buffer_cost} {
-      puts [format "eco: hold: %s misses by %.1f ps, setup slack %.1f ps, left" $name $miss $setup]
       dict set visits $name 6
+      if {[hold_slack_at $pin] < 0} {
+        if {[open_narrow_window $pin $name $x $y eco_hold_$hold_fixes]} {
+          incr hold_fixes
+          incr inserted
+        }
+        continue
+      }
+      puts [format "eco: hold: %s misses by %.1f ps, setup slack %.1f ps, left" $name $miss $setup]
       continue
     }
     set cell $buffer_cell
@@ -451,9 +572,6 @@ for {set round 1} {$round <= 6} {incr round} {
         if {$miss <= $bound} break
       }
     }
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
       -buffer_name eco_hold_$hold_fixes -net_name eco_hold_${hold_fixes}_net
     incr hold_fixes
