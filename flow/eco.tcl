@@ -64,14 +64,25 @@ remove_fillers
 # first and then overwritten by the SPEF, every unchanged net keeps its
 # extracted wires (in the other order the timer stopped with ORD-2018, run
 # 014). Estimated after the incremental global routing had started, setup
-# repair stopped at its first move with GRT-0703 (run 015).
-estimate_parasitics -placement
+# repair stopped at its first buffering move with GRT-0703 (run 015); the
+# setup repair here only sizes, and repair_design and the hold repair ran
+# after such an estimate in the probes named below.
 # The resizer estimates again every net of a cell that it resizes or
 # buffers, so that its view of those nets drifts from their wires: in run
 # 015 sizing alone read setup +0.3 ps at SS where the sign-off timer read
 # -31.5 ps on the same paths. The extracted wires are read again after
 # each repair, for every net that the SPEF names.
+#
+# An odb master swap (the rebalance's and the windows' threshold-voltage
+# steps) made the resizer's next command stop with EST-0104 (inconsistent
+# parasitics state) when no resizer edit had come before it in the session
+# (ECO of run 017, whose block needed no setup pass; probes on run 016's
+# block: a swap and its undo, then repair_design, stopped so; with
+# estimate_parasitics -placement and the SPEF read between them, it ran).
+# So each reading of the extracted wires estimates every net first, and
+# every step that swaps masters ends by reading them.
 proc read_extracted {} {
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::spef
   }
@@ -296,11 +307,13 @@ proc open_narrow_window {pin name x y buffer_name} {
       $name [$new getName] $window_cell $steps \
       [join [lmap inst $cells {format "%s %s" [$inst getName] [[$inst getMaster] getName]}] ", "] \
       $start_hold $hold $start_setup $setup]
+    read_extracted
     return 1
   }
   foreach inst $cells master $original {
     $inst swapMaster [$db findMaster $master]
   }
+  read_extracted
   set new_name [$new getName]
   if {[llength [get_cells -quiet $new_name]] != 1} {
     error "eco: the window buffer $new_name is not found for its removal"
@@ -350,6 +363,7 @@ proc rebalance_setup {when floor margin} {
       $when $name $start [llength $cells] $setup [hold_slack_at $pin]]
   }
   puts "eco: $when: [llength $pins] endpoints under the setup floor, $swaps hold cells swapped for faster ones"
+  read_extracted
 }
 
 # repair setup on the extracted wires
@@ -548,6 +562,7 @@ for {set round 1} {$round <= 6} {incr round} {
           set setup $opened
           set miss [expr {$margin - [hold_slack_at $pin]}]
         }
+        read_extracted
         break
       }
     }

@@ -10,7 +10,13 @@ block is a flat strip with seven SRAM macros between the host-side controller
 
 ![Final GDS of run 016 (v20e2), drawn with the kit's layer colours](runs/016-final-gds-v20e2.png)
 
-The block is **not signed off**. Run 016 took the block of run 015
+The block is **not signed off**. Run 017 (`v20e3`, a third ECO pass on
+`v20e2`, runs/017-narrow-window.rst) closed the last hold miss: the whole
+`signoff` run on it read setup +0.7 ps and hold +1.0 ps, 27 checks passed,
+and slack failed only because the pending hold row had nothing left under
+it; the row was removed, and the whole run that would show SIGNOFF PASS
+has not been run yet. The own checks are open only on insertion (503.1 ps
+against 350). Run 016 took the block of run 015
 (`v20e`) through the scripted ECO a second time (`make eco`, variant
 `v20e2`), with its detailed route in a session of its own, and ran the
 whole `signoff` command on it in modes `func` and `shift` at SS, TT and FF
