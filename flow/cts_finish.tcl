@@ -12,6 +12,7 @@
 # left, which the reports below show. In run 008 (v5) it met 17,191
 # endpoints with the margin, took 28 minutes and 15,281 buffers
 # (1,559 um2), and left -15.6 ps at the fast corner on 7 endpoints.
+source [file join [file dirname [file normalize [info script]]] hold_cells.tcl]
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 
@@ -48,7 +49,7 @@ estimate_parasitics -placement
 set count 0
 set area 0.0
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
+  if {[is_hold_cell $inst]} {
     incr count
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]

@@ -17,6 +17,7 @@
 # block (Makefile).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] pdn_vias.tcl]
+source [file join [file dirname [file normalize [info script]]] hold_cells.tcl]
 # A setting of an earlier stage, which the final stage's variables leave
 # out: the detailed placement padding.
 set detail_pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -175,14 +176,6 @@ proc setup_slack_at {pin} {
 }
 proc hold_slack_at {pin} {
   return [least_slack [find_timing_paths -path_delay min -to $pin -group_path_count 1]]
-}
-# The hold cells: the delay cells, and the buffers that the flow's and the
-# ECO's hold repairs inserted (named hold* by the resizer, eco_hold_* here).
-proc is_hold_cell {inst} {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  return [expr {[string match HB*xp67_ASAP7_75t_* $master] ||
-    ([string match BUFx2_ASAP7_75t_* $master] && [regexp {^(hold\d+|eco_hold_\d+)$} $name])}]
 }
 # The faster cells that may replace a hold cell, slowest first: the delay
 # cells down to the buffer, then the buffer's faster threshold voltages.

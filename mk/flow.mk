@@ -28,7 +28,7 @@ FLOW_KEYS = $(FLOW_RESULTS)/keys
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.v)) constraints/flow.sdc flow/config.mk flow/check_constraints.tcl
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/check_place.tcl
-CTS_INPUTS = flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/cts_finish.tcl constraints/flow.sdc
+CTS_INPUTS = flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/cts_finish.tcl flow/hold_cells.tcl constraints/flow.sdc
 GRT_INPUTS = flow/route.mk flow/grt_pre.tcl flow/grt_repair.tcl
 ROUTE_INPUTS = flow/route.mk flow/drt.mk
 FINAL_INPUTS = flow/route.mk flow/drt.mk flow/final_report_pre.tcl flow/supply_pins.tcl
@@ -179,7 +179,7 @@ ECO_HOLD_MARGIN ?= 5
 # 0 on a block whose supply stacks an earlier ECO has widened
 ECO_PDN_VIAS ?= 1
 ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PDN_VIAS=$(ECO_PDN_VIAS)
-ECO_INPUTS = flow/eco.tcl flow/eco_refs.tcl flow/eco_route.tcl flow/pdn_vias.tcl constraints/flow.sdc flow/route.mk flow/drt.mk flow/final_report_pre.tcl flow/supply_pins.tcl
+ECO_INPUTS = flow/eco.tcl flow/hold_cells.tcl flow/eco_refs.tcl flow/eco_route.tcl flow/pdn_vias.tcl constraints/flow.sdc flow/route.mk flow/drt.mk flow/final_report_pre.tcl flow/supply_pins.tcl
 ECO_SOURCE = $(FLOW_WORK)/results/asap7/rma_engine/$(ECO_FROM)
 .PHONY: eco eco-run
 eco:

@@ -26,6 +26,7 @@ set stage $::env(CHECK_STAGE)
 set out_dir [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir/results
+source [file join [file dirname [file normalize [info script]]] .. flow hold_cells.tcl]
 
 # Record each figure for the verdict
 set rows {}
@@ -101,7 +102,7 @@ switch $stage {
         if {[string match *_SL $name]} {
           lappend kinds slvt
         }
-        if {[string match hold* [$inst getName]] || [string match HB* $name]} {
+        if {[is_hold_cell $inst]} {
           lappend kinds hold
         }
       }
@@ -130,8 +131,7 @@ switch $stage {
         [dict get $count slvt] $logic_count $share [dict get $limits slvt_share_pct] $area_share]
 
     # check hold buffer area
-    # Hold buffers are the instances that repair named hold*, and every delay
-    # cell (HB*) counts with them whatever its name.
+    # The hold cells are those of the ECO's rule (flow/hold_cells.tcl).
     set hold_share [expr {100.0 * [dict get $area hold] / $logic_area}]
     judge physical_hold_area - - [format %.2f $hold_share] [expr {$hold_share < [dict get $limits hold_area_pct]}] \
       [format "%d hold buffers and delay cells, %.1f of %.1f um2 cell area, %.2f%% against under %.0f%%" \

@@ -105,11 +105,13 @@ if damage slvt "$db"; then
   expect_worse slvt physical_slvt_share 0
 fi
 
-# hold buffer area
-if damage hold_area "$db"; then
-  check hold_area CHECK_STAGE=cells CHECK_DB="$work/hold_area.odb" CHECK_FLOORPLAN_DB="$floorplan_db"
-  expect_worse hold_area physical_hold_area 0
-fi
+# hold buffer area, flow and ECO hold buffers
+for fault in hold_area eco_hold_area; do
+  if damage $fault "$db"; then
+    check $fault CHECK_STAGE=cells CHECK_DB="$work/$fault.odb" CHECK_FLOORPLAN_DB="$floorplan_db"
+    expect_worse $fault physical_hold_area 0
+  fi
+done
 
 # utilization and aspect
 if damage outline "$floorplan_db"; then

@@ -58,20 +58,24 @@ switch $fault {
     puts "damage: $slvt of [llength $cells] cells are SLVT"
   }
 
-  hold_area {
+  hold_area - eco_hold_area {
     # add unconnected hold buffers of 15% of the cell area
+    # They carry the names that the flow's hold repair (hold<N>) or the
+    # ECO's hold loop (eco_hold_<N>) gives, on a buffer that no delay cell
+    # rule matches, so only the name makes them hold cells.
     set area 0.0
     foreach inst [logic_cells] {
       set master [$inst getMaster]
       set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
     }
+    set prefix [expr {$fault eq "hold_area" ? "hold" : "eco_hold_"}]
     set buffer [$db findMaster BUFx2_ASAP7_75t_L]
     set each [expr {[$buffer getWidth] * [$buffer getHeight] / 1e6}]
     set count [expr {int(ceil(0.15 * $area / $each))}]
     for {set index 0} {$index < $count} {incr index} {
-      odb::dbInst_create $block $buffer hold_fault$index
+      odb::dbInst_create $block $buffer $prefix[expr {9000000 + $index}]
     }
-    puts "damage: $count hold buffers added to [format %.1f $area] um2"
+    puts "damage: $count hold buffers named $prefix<N> added to [format %.1f $area] um2"
   }
 
   outline {
