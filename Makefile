@@ -63,8 +63,11 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(THREADS) --out build/signoff/rma_engine
 
 # Lint the RTL
+LINT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Irtl --top-module rma_engine rtl/*.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+	  -Irtl --top-module rma_engine tb/models/lint.vlt rtl/*.v $(addprefix -v ,$(wildcard tb/models/*.v)) \
+	  -v $(LINT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v -v $(LINT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
 clean:
 	rm -rf build/*
