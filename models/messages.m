@@ -2,12 +2,15 @@
 
 -- Left out
 -- Time is not modelled. A timeout can fire at any point while a read is
--- open, and the drain ends only once no message of the tag is left in
--- flight, because the drain time exceeds the life of any completion.
+-- open, also before its request has left the port. A drain ends only once
+-- the request has left and no message of the tag is left in flight, because
+-- the drain time exceeds the life of any completion.
 -- Requests are two 64-byte units, so a read has at most two completions.
--- Data is a ghost mark per unit, not bytes. The 56-tag cap per direction,
--- the release funnel, the markers and the notifier are not modelled.
--- Grant takes any free tag, which covers the find-first-set order.
+-- Data is a ghost mark per unit, not bytes. Status values, the 56-tag cap
+-- per direction, the release funnel, the markers and the notifier are not
+-- modelled. Grant takes any free tag, which covers the find-first-set order.
+-- A port sends its waiting requests in any order, and a request that a reset
+-- discards is the same as one that is sent and lost.
 
 const
   TAGS: 2;
@@ -20,13 +23,16 @@ type
   unit_t: 0..UNITS-1;
   count_t: 0..UNITS;
   remain_t: 1..UNITS;
-  shape_t: 0..3;
   net_t: scalarset(NET_SIZE);
 
   direction_t: enum { PUTS, GETS };
   port_t: enum { HOST, FABRIC };
-  kind_t: enum { REQUEST, COMPLETION };
+  kind_t: enum { WAITING, REQUEST, COMPLETION };
   data_t: enum { OLD, OWN };
+
+  -- POISONED stands for the poisoned bit and for err from the controller
+  status_t: enum { SUCCESS, POISONED, BAD_STATUS };
+  second_t: enum { NONE, SPLIT_SUCCESS, SPLIT_POISONED, SPLIT_BAD_STATUS };
 
   tag_record: record
     busy: boolean;
@@ -48,7 +54,7 @@ type
     port: port_t;
     byte_count: remain_t;
     length: count_t;
-    failure: boolean;
+    status: status_t;
 
     -- Checking only
     stale: boolean;
@@ -88,26 +94,52 @@ begin
   return count;
 end;
 
-function in_flight(tag: tag_t): boolean;
+-- Request of the tag still held at its port
+function waiting(tag: tag_t): boolean;
 begin
   return exists n: net_t do
-    !isundefined(net[n].kind) & net[n].tag = tag
+    !isundefined(net[n].kind) & net[n].kind = WAITING & net[n].tag = tag
   end;
 end;
 
-procedure send(kind: kind_t; tag: tag_t; port: port_t; byte_count: remain_t; length: count_t; failure: boolean; stale: boolean);
+-- Request or completion of the tag that has left its port
+function in_flight(tag: tag_t): boolean;
+begin
+  return exists n: net_t do
+    !isundefined(net[n].kind) & net[n].kind != WAITING & net[n].tag = tag
+  end;
+end;
+
+procedure queue_request(tag: tag_t; port: port_t);
 var
   placed: boolean;
 begin
   placed := false;
   for n: net_t do
     if !placed & isundefined(net[n].kind) then
-      net[n].kind := kind;
+      net[n].kind := WAITING;
+      net[n].tag := tag;
+      net[n].port := port;
+      net[n].stale := false;
+      placed := true;
+    end;
+  end;
+  assert placed "network full";
+end;
+
+procedure send_completion(tag: tag_t; port: port_t; byte_count: remain_t; length: count_t; status: status_t; stale: boolean);
+var
+  placed: boolean;
+begin
+  placed := false;
+  for n: net_t do
+    if !placed & isundefined(net[n].kind) then
+      net[n].kind := COMPLETION;
       net[n].tag := tag;
       net[n].port := port;
       net[n].byte_count := byte_count;
       net[n].length := length;
-      net[n].failure := failure;
+      net[n].status := status;
       net[n].stale := stale;
       placed := true;
     end;
@@ -131,6 +163,84 @@ begin
   end;
 end;
 
+-- Fail a read and drop its slot data
+procedure fail(tag: tag_t);
+begin
+  tags[tag].failed := true;
+  undefine tags[tag].slot;
+end;
+
+-- Take a completion at its port
+-- A completion cut by a fabric reset is counted by its own length or not at
+-- all, so that both choices of the port are checked.
+procedure accept(cpl: message; cut: boolean; cut_counted: boolean);
+var
+  tag: tag_t;
+  take: count_t;
+  first: count_t;
+begin
+  tag := cpl.tag;
+
+  if !tags[tag].busy then
+    -- Not outstanding, dropped and counted
+  elsif tags[tag].drain_only then
+    -- After a core reset, dropped and counted
+  elsif port_of(tags[tag].direction) != cpl.port then
+    -- Wrong port, dropped and counted
+  else
+    assert !cpl.stale "completion taken by a tag it was not issued for";
+
+    -- Count a bad status to the request end, any other by its own length
+    if cpl.status = BAD_STATUS then
+      take := cpl.byte_count;
+    elsif cut & !cut_counted then
+      take := 0;
+    else
+      take := cpl.length;
+    end;
+    assert tags[tag].received + take <= UNITS "unexpected completion beyond the request";
+
+    if tags[tag].failed | tags[tag].quarantine then
+      -- Failed read, data dropped and counted
+    elsif cut | cpl.status != SUCCESS then
+      fail(tag);
+    else
+      first := UNITS - cpl.byte_count;
+      for u: unit_t do
+        if u >= first & u < first + cpl.length then
+          assert tags[tag].slot[u] = OLD "unexpected completion over written data";
+          tags[tag].slot[u] := OWN;
+        end;
+      end;
+    end;
+    tags[tag].received := tags[tag].received + take;
+
+    -- End quarantine when the whole request is accounted for
+    if tags[tag].received = UNITS then
+      tags[tag].quarantine := false;
+    elsif tags[tag].failed then
+      tags[tag].quarantine := true;
+    end;
+
+    try_free(tag);
+  end;
+end;
+
+-- Fail and quarantine every open fabric read
+procedure reset_fabric();
+begin
+  fabric_up := false;
+  fabric_reset_spare := false;
+  for t: tag_t do
+    if tags[t].busy & !tags[t].drain_only & tags[t].direction = GETS & tags[t].received < UNITS then
+      if !tags[t].failed then
+        fail(t);
+      end;
+      tags[t].quarantine := true;
+    end;
+  end;
+end;
+
 startstate "reset"
 begin
   undefine tags;
@@ -147,12 +257,13 @@ begin
   fabric_reset_spare := true;
 end;
 
--- Grant a tag and send the read request
+-- Grant a tag and queue its read request at the port
 ruleset t: tag_t; d: direction_t do
   rule "grant"
     !tags[t].busy & (d = PUTS | fabric_up) & free_slots() >= 1
   ==>
   begin
+    assert !waiting(t) & !in_flight(t) "tag issued while a completion of its last read can still arrive";
     tags[t].busy := true;
     tags[t].direction := d;
     tags[t].listed := true;
@@ -168,16 +279,28 @@ ruleset t: tag_t; d: direction_t do
     order[d].entry[order[d].count] := t;
     order[d].count := order[d].count + 1;
 
-    send(REQUEST, t, port_of(d), UNITS, 0, false, false);
+    queue_request(t, port_of(d));
   end;
 end;
 
--- Answer a request as one of four completion sets
--- 0: one completion, 1: two splits, 2: error, 3: split then error
-ruleset n: net_t; shape: shape_t do
+-- Send a waiting request from its port
+-- The port may hold it for any time, as when credits are withheld.
+ruleset n: net_t do
+  rule "send request"
+    !isundefined(net[n].kind) & net[n].kind = WAITING & (net[n].port = HOST | fabric_up)
+  ==>
+  begin
+    net[n].kind := REQUEST;
+  end;
+end;
+
+-- Answer a request with one completion or two splits in address order
+-- A bad status ends the request at the completer, so nothing follows it.
+ruleset n: net_t; first: status_t; second: second_t do
   rule "complete"
     !isundefined(net[n].kind) & net[n].kind = REQUEST
-    & free_slots() + 1 >= (shape = 1 | shape = 3 ? 2 : 1)
+    & (first != BAD_STATUS | second = NONE)
+    & free_slots() + 1 >= (second = NONE ? 1 : 2)
   ==>
   var
     tag: tag_t;
@@ -189,17 +312,22 @@ ruleset n: net_t; shape: shape_t do
     stale := net[n].stale;
     undefine net[n];
 
-    switch shape
-    case 0:
-      send(COMPLETION, tag, port, 2, 2, false, stale);
-    case 1:
-      send(COMPLETION, tag, port, 2, 1, false, stale);
-      send(COMPLETION, tag, port, 1, 1, false, stale);
-    case 2:
-      send(COMPLETION, tag, port, 2, 0, true, stale);
-    case 3:
-      send(COMPLETION, tag, port, 2, 1, false, stale);
-      send(COMPLETION, tag, port, 1, 0, true, stale);
+    switch second
+    case NONE:
+      if first = BAD_STATUS then
+        send_completion(tag, port, 2, 0, first, stale);
+      else
+        send_completion(tag, port, 2, 2, first, stale);
+      end;
+    case SPLIT_SUCCESS:
+      send_completion(tag, port, 2, 1, first, stale);
+      send_completion(tag, port, 1, 1, SUCCESS, stale);
+    case SPLIT_POISONED:
+      send_completion(tag, port, 2, 1, first, stale);
+      send_completion(tag, port, 1, 1, POISONED, stale);
+    case SPLIT_BAD_STATUS:
+      send_completion(tag, port, 2, 1, first, stale);
+      send_completion(tag, port, 1, 0, BAD_STATUS, stale);
     end;
   end;
 end;
@@ -212,55 +340,10 @@ ruleset n: net_t do
   ==>
   var
     cpl: message;
-    tag: tag_t;
-    take: count_t;
-    first: count_t;
   begin
     cpl := net[n];
     undefine net[n];
-    tag := cpl.tag;
-
-    if !tags[tag].busy then
-      -- Not outstanding, dropped and counted
-    elsif tags[tag].drain_only then
-      -- After a core reset, dropped and counted
-    elsif port_of(tags[tag].direction) != cpl.port then
-      -- Wrong port, dropped and counted
-    else
-      assert !cpl.stale "completion taken by a tag it was not issued for";
-
-      -- Count an error completion as its whole Byte Count
-      if cpl.failure then
-        take := cpl.byte_count;
-      else
-        take := cpl.length;
-      end;
-      assert tags[tag].received + take <= UNITS "unexpected completion beyond the request";
-
-      if tags[tag].failed | tags[tag].quarantine then
-        -- Failed read, data dropped and counted
-      elsif cpl.failure then
-        tags[tag].failed := true;
-      else
-        first := UNITS - cpl.byte_count;
-        for u: unit_t do
-          if u >= first & u < first + cpl.length then
-            assert tags[tag].slot[u] = OLD "unexpected completion over written data";
-            tags[tag].slot[u] := OWN;
-          end;
-        end;
-      end;
-      tags[tag].received := tags[tag].received + take;
-
-      -- End quarantine when the whole request is accounted for
-      if tags[tag].received = UNITS then
-        tags[tag].quarantine := false;
-      elsif tags[tag].failed then
-        tags[tag].quarantine := true;
-      end;
-
-      try_free(tag);
-    end;
+    accept(cpl, false, false);
   end;
 end;
 
@@ -294,15 +377,16 @@ ruleset t: tag_t do
     tags[t].busy & !tags[t].drain_only & !tags[t].failed & tags[t].received < UNITS
   ==>
   begin
-    tags[t].failed := true;
+    fail(t);
     tags[t].quarantine := true;
   end;
 end;
 
 -- End the drain time of a quarantined tag
+-- The drain runs only after the request has left the port.
 ruleset t: tag_t do
   rule "drain"
-    tags[t].busy & (tags[t].quarantine | tags[t].drain_only) & !in_flight(t)
+    tags[t].busy & (tags[t].quarantine | tags[t].drain_only) & !waiting(t) & !in_flight(t)
   ==>
   begin
     tags[t].quarantine := false;
@@ -340,6 +424,8 @@ ruleset d: direction_t do
     undefine order[d].entry[order[d].count];
 
     tags[tag].listed := false;
+    undefine tags[tag].older;
+    undefine tags[tag].slot;
 
     -- Age the reads issued after it
     for t: tag_t do
@@ -359,15 +445,23 @@ rule "fabric reset"
   fabric_up & fabric_reset_spare
 ==>
 begin
-  fabric_up := false;
-  fabric_reset_spare := false;
+  reset_fabric();
+end;
 
-  -- Fail and quarantine every open fabric read
-  for t: tag_t do
-    if tags[t].busy & !tags[t].drain_only & tags[t].direction = GETS & tags[t].received < UNITS then
-      tags[t].failed := true;
-      tags[t].quarantine := true;
-    end;
+-- Reset the fabric port while it takes a completion
+ruleset n: net_t; counted: boolean do
+  rule "fabric reset during a completion"
+    fabric_up & fabric_reset_spare
+    & !isundefined(net[n].kind) & net[n].kind = COMPLETION & net[n].port = FABRIC
+    & net[n].length > 0
+  ==>
+  var
+    cpl: message;
+  begin
+    cpl := net[n];
+    undefine net[n];
+    accept(cpl, true, counted);
+    reset_fabric();
   end;
 end;
 
@@ -379,6 +473,7 @@ begin
 end;
 
 -- Reset the core, abandoning every read
+-- A request still waiting at a port may leave after the reset.
 rule "core reset"
   core_reset_spare
 ==>

@@ -99,13 +99,27 @@ module rma_engine #(
 
     // Reset synchronizers
     wire rst;
+    wire rst_ahead;
     wire half_rst;
 
     rma_reset_sync u_core_reset_sync (
         .clk      (clk),
         .rst_n_in (core_rst_n),
-        .rst      (rst)
+        .rst      (rst_ahead)
     );
+
+    // Clear the core two cycles after the synchronizer output rises, and
+    // release it with that output. The fabric port samples the output in
+    // the half domain, and the delay lets frx_ready fall before the clear.
+    reg rst_delay_first;
+    reg rst_delay_second;
+
+    always @(posedge clk) begin
+        rst_delay_first <= rst_ahead;
+        rst_delay_second <= rst_delay_first;
+    end
+
+    assign rst = rst_ahead & rst_delay_second;
 
     rma_reset_sync u_half_reset_sync (
         .clk      (half_root),
@@ -160,11 +174,15 @@ module rma_engine #(
     wire [47:0]  hrd_addr;
     wire [8:0]   hrd_len;
     wire [5:0]   hrd_tag;
+    wire [2:0]   hrd_held_valid;
+    wire [17:0]  hrd_held_tag;
     wire         frd_valid;
     wire         frd_ready;
     wire [47:0]  frd_addr;
     wire [8:0]   frd_len;
     wire [5:0]   frd_tag;
+    wire [2:0]   frd_held_valid;
+    wire [17:0]  frd_held_tag;
 
     // Fabric completions
     wire         fcpl_valid;
@@ -172,6 +190,7 @@ module rma_engine #(
     wire         fcpl_sop;
     wire         fcpl_eop;
     wire         fcpl_err;
+    wire         fcpl_cut;
     wire [127:0] fcpl_hdr;
     wire [255:0] fcpl_data;
 
@@ -245,6 +264,7 @@ module rma_engine #(
 
     // Host receive
     wire         hcpl_valid;
+    wire         hcpl_yield;
     wire         hcpl_sop;
     wire         hcpl_eop;
     wire         hcpl_err;
@@ -253,7 +273,7 @@ module rma_engine #(
 
     rma_hrx u_hrx (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (rst_ahead),
         .scan_en         (scan_en),
         .hrx_data        (hrx_data),
         .hrx_hdr         (hrx_hdr),
@@ -263,6 +283,7 @@ module rma_engine #(
         .hrx_valid       (hrx_valid),
         .hrx_ready       (hrx_ready),
         .hcpl_valid      (hcpl_valid),
+        .hcpl_yield      (hcpl_yield),
         .hcpl_sop        (hcpl_sop),
         .hcpl_eop        (hcpl_eop),
         .hcpl_err        (hcpl_err),
@@ -395,11 +416,15 @@ module rma_engine #(
         .hrd_addr           (hrd_addr),
         .hrd_len            (hrd_len),
         .hrd_tag            (hrd_tag),
+        .hrd_held_valid     (hrd_held_valid),
+        .hrd_held_tag       (hrd_held_tag),
         .frd_valid          (frd_valid),
         .frd_ready          (frd_ready),
         .frd_addr           (frd_addr),
         .frd_len            (frd_len),
         .frd_tag            (frd_tag),
+        .frd_held_valid     (frd_held_valid),
+        .frd_held_tag       (frd_held_tag),
         .grant_valid        (grant_valid),
         .grant_tag          (grant_tag),
         .grant_get          (grant_get),
@@ -420,8 +445,7 @@ module rma_engine #(
         .ctx_read_tag       (ctx_read_tag),
         .ctx_read_data      (ctx_read_data),
         .fabric_down        (fabric_down),
-        .cpl_timeout        (cpl_timeout),
-        .count_timeout      (count_timeout)
+        .cpl_timeout        (cpl_timeout)
     );
 
     // Reassembly and release
@@ -432,6 +456,7 @@ module rma_engine #(
         .rst                  (rst),
         .scan_en              (scan_en),
         .hcpl_valid           (hcpl_valid),
+        .hcpl_yield           (hcpl_yield),
         .hcpl_sop             (hcpl_sop),
         .hcpl_eop             (hcpl_eop),
         .hcpl_err             (hcpl_err),
@@ -442,6 +467,7 @@ module rma_engine #(
         .fcpl_sop             (fcpl_sop),
         .fcpl_eop             (fcpl_eop),
         .fcpl_err             (fcpl_err),
+        .fcpl_cut             (fcpl_cut),
         .fcpl_hdr             (fcpl_hdr),
         .fcpl_data            (fcpl_data),
         .grant_valid          (grant_valid),
@@ -488,7 +514,8 @@ module rma_engine #(
         .fwr_status           (fwr_status),
         .fwr_irq              (fwr_irq),
         .count_cpl_unexpected (count_cpl_unexpected),
-        .count_cpl_wrong_port (count_cpl_wrong_port)
+        .count_cpl_wrong_port (count_cpl_wrong_port),
+        .count_timeout        (count_timeout)
     );
 
     // Host transmit
@@ -512,6 +539,8 @@ module rma_engine #(
         .hrd_addr      (hrd_addr),
         .hrd_len       (hrd_len),
         .hrd_tag       (hrd_tag),
+        .hrd_held_valid (hrd_held_valid),
+        .hrd_held_tag  (hrd_held_tag),
         .hwr_valid     (hwr_valid),
         .hwr_ready     (hwr_ready),
         .hwr_sop       (hwr_sop),
@@ -540,6 +569,7 @@ module rma_engine #(
     rma_fport u_fport (
         .clk            (clk),
         .rst            (rst),
+        .rst_ahead      (rst_ahead),
         .scan_en        (scan_en),
         .half_clk       (half_root),
         .half_rst       (half_rst),
@@ -565,11 +595,14 @@ module rma_engine #(
         .frd_addr       (frd_addr),
         .frd_len        (frd_len),
         .frd_tag        (frd_tag),
+        .frd_held_valid (frd_held_valid),
+        .frd_held_tag   (frd_held_tag),
         .fcpl_valid     (fcpl_valid),
         .fcpl_ready     (fcpl_ready),
         .fcpl_sop       (fcpl_sop),
         .fcpl_eop       (fcpl_eop),
         .fcpl_err       (fcpl_err),
+        .fcpl_cut       (fcpl_cut),
         .fcpl_hdr       (fcpl_hdr),
         .fcpl_data      (fcpl_data),
         .fwr_valid      (fwr_valid),

@@ -3,6 +3,7 @@
 module rma_fport (
     input          clk,
     input          rst,
+    input          rst_ahead,
     input          scan_en,
     input          half_clk,
     input          half_rst,
@@ -34,6 +35,8 @@ module rma_fport (
     input  [47:0]  frd_addr,
     input  [8:0]   frd_len,
     input  [5:0]   frd_tag,
+    output [2:0]   frd_held_valid,
+    output [17:0]  frd_held_tag,
 
     // fabric completions
     output         fcpl_valid,
@@ -41,6 +44,7 @@ module rma_fport (
     output         fcpl_sop,
     output         fcpl_eop,
     output         fcpl_err,
+    output         fcpl_cut,
     output [127:0] fcpl_hdr,
     output [255:0] fcpl_data,
 
@@ -160,8 +164,10 @@ module rma_fport (
         half_rst_seen_last <= half_rst_seen;
     end
 
+    // Sample the core reset two core cycles ahead of the clear, so that
+    // frx_ready is 0 at every half edge from the one that clears the core
     always @(posedge half_clk) begin
-        core_rst_seen <= rst;
+        core_rst_seen <= rst_ahead;
     end
 
     wire core_flush = rst | half_rst_seen;
@@ -249,6 +255,7 @@ module rma_fport (
     reg          completion_sop;
     reg          completion_eop;
     reg          completion_err;
+    reg          completion_cut;
     reg [63:0]   completion_hdr;
     reg [255:0]  completion_data;
     reg          drop_count;
@@ -315,8 +322,8 @@ module rma_fport (
     assign count_frx_drop = drop_count;
 
     // Split each fabric beat into two core beats. A completion that a
-    // fabric reset cuts is closed with one beat that has eop and err, also
-    // when fcpl_ready stays low until the reset has ended.
+    // fabric reset cuts is closed with one beat that has eop, err and cut,
+    // also when fcpl_ready stays low until the reset has ended.
     always @(posedge clk) begin
         if (rst) begin
             receive_cut <= 1'b0;
@@ -345,6 +352,7 @@ module rma_fport (
             completion_sop <= 1'b0;
             completion_eop <= 1'b0;
             completion_err <= 1'b0;
+            completion_cut <= 1'b0;
             receive_open <= 1'b0;
         end else if (completion_advance) begin
             if (completion_closing) begin
@@ -352,18 +360,21 @@ module rma_fport (
                 completion_sop <= 1'b0;
                 completion_eop <= 1'b1;
                 completion_err <= 1'b1;
+                completion_cut <= 1'b1;
                 receive_open <= 1'b0;
             end else if (side_valid) begin
                 completion_valid <= 1'b1;
                 completion_sop <= 1'b0;
                 completion_eop <= side_eop;
                 completion_err <= side_err;
+                completion_cut <= 1'b0;
                 receive_open <= ~side_eop;
             end else if (head_pass) begin
                 completion_valid <= 1'b1;
                 completion_sop <= head_sop;
                 completion_eop <= head_eop & ~head_needs_upper;
                 completion_err <= head_err;
+                completion_cut <= 1'b0;
                 receive_open <= ~(head_eop & ~head_needs_upper);
             end else begin
                 completion_valid <= 1'b0;
@@ -406,6 +417,7 @@ module rma_fport (
     assign fcpl_sop = completion_sop;
     assign fcpl_eop = completion_eop;
     assign fcpl_err = completion_err;
+    assign fcpl_cut = completion_cut;
     assign fcpl_hdr = {64'd0, completion_hdr};
     assign fcpl_data = completion_data;
 
@@ -896,6 +908,12 @@ module rma_fport (
             out_tag <= 6'd0;
         end
     end
+
+    // Report the read requests that have not left the pins
+    assign frd_held_valid = {out_valid & out_sop & ~out_write_kind,
+                             (request_used == 2'd2) | ((request_used == 2'd1) & request_read[0]),
+                             (request_used == 2'd2) | ((request_used == 2'd1) & ~request_read[0])};
+    assign frd_held_tag = {out_tag, request_words[133:128], request_words[66:61]};
 
     // Drive the port
     assign ftx_valid = out_valid;

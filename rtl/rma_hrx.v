@@ -14,6 +14,7 @@ module rma_hrx (
     output         hrx_ready,
 
     output         hcpl_valid,
+    input          hcpl_yield,
     output         hcpl_sop,
     output         hcpl_eop,
     output         hcpl_err,
@@ -46,12 +47,31 @@ module rma_hrx (
     reg          port_eop;
     reg          port_err;
     reg          port_valid;
+    reg          port_hold;
     reg          ready_q;
+    wire         port_clock;
 
     // Ready drops with the reset synchronizer output at once, not one cycle later.
-    assign hrx_ready = ready_q & ~rst;
+    assign hrx_ready = ready_q & ~rst & ~port_hold;
 
+    // Hold the port register for one cycle after a fabric completion beat
+    // waited behind a host one
     always @(posedge clk) begin
+        if (rst)
+            port_hold <= 1'b0;
+        else
+            port_hold <= hcpl_yield;
+    end
+
+    rma_clock_gate u_port_gate (
+        .clk       (clk),
+        .enable    (~port_hold),
+        .reset     (1'b0),
+        .scan_en   (scan_en),
+        .gated_clk (port_clock)
+    );
+
+    always @(posedge port_clock) begin
         port_data <= hrx_data;
         port_hdr <= hrx_hdr;
         port_sop <= hrx_sop;
@@ -62,9 +82,12 @@ module rma_hrx (
     always @(posedge clk) begin
         if (rst)
             port_valid <= 1'b0;
-        else
+        else if (~port_hold)
             port_valid <= hrx_valid & hrx_ready;
     end
+
+    // A held beat moves on in the cycle after the hold
+    wire port_step = port_valid & ~port_hold;
 
     // Header fields
     wire [7:0]  kind        = port_hdr[7:0];
@@ -76,7 +99,7 @@ module rma_hrx (
 
     wire is_write      = kind == KIND_MWR;
     wire is_completion = (kind == KIND_CPL) | (kind == KIND_CPLD);
-    wire start         = port_valid & port_sop;
+    wire start         = port_step & port_sop;
 
     // Completion framing
     reg in_completion;
@@ -86,11 +109,11 @@ module rma_hrx (
             in_completion <= 1'b0;
         else if (start)
             in_completion <= is_completion & ~port_eop;
-        else if (port_valid & port_eop)
+        else if (port_step & port_eop)
             in_completion <= 1'b0;
     end
 
-    assign hcpl_valid = port_valid & (port_sop ? is_completion : in_completion);
+    assign hcpl_valid = port_step & (port_sop ? is_completion : in_completion);
     assign hcpl_sop   = port_sop;
     assign hcpl_eop   = port_eop;
     assign hcpl_err   = port_err;

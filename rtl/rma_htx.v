@@ -24,6 +24,8 @@ module rma_htx (
     input  [47:0]  hrd_addr,
     input  [8:0]   hrd_len,
     input  [5:0]   hrd_tag,
+    output [2:0]   hrd_held_valid,
+    output [17:0]  hrd_held_tag,
 
     // get data writes and markers
     input          hwr_valid,
@@ -600,6 +602,10 @@ module rma_htx (
             out_data <= beat_data;
         end
     end
+
+    // Report the read requests that have not left the pins
+    assign hrd_held_valid = {out_valid & out_sop & ~out_write_kind, skid_valid & skid_launch_read, read_valid};
+    assign hrd_held_tag = {out_tag, skid_tag, read_tag};
 
     // Drive the port
     assign htx_valid = out_valid;

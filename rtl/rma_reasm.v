@@ -8,6 +8,7 @@ module rma_reasm #(
     input          scan_en,
 
     input          hcpl_valid,
+    output         hcpl_yield,
     input          hcpl_sop,
     input          hcpl_eop,
     input          hcpl_err,
@@ -19,6 +20,7 @@ module rma_reasm #(
     input          fcpl_sop,
     input          fcpl_eop,
     input          fcpl_err,
+    input          fcpl_cut,
     input  [127:0] fcpl_hdr,
     input  [255:0] fcpl_data,
 
@@ -73,7 +75,8 @@ module rma_reasm #(
     output         fwr_irq,
 
     output reg     count_cpl_unexpected,
-    output reg     count_cpl_wrong_port
+    output reg     count_cpl_wrong_port,
+    output reg     count_timeout
 );
 
     localparam KIND_CPLD      = 8'h4A;
@@ -104,8 +107,11 @@ module rma_reasm #(
     reg       update_quarantine_set;
     reg       update_quarantine_clear;
 
-    // Select the source, host completions first
+    // Select the source, host completions first. A fabric beat that waits
+    // makes the host port hold its next beat for one cycle, so the two
+    // sources take turns while both are busy.
     assign fcpl_ready = ~hcpl_valid;
+    assign hcpl_yield = fcpl_valid & hcpl_valid;
 
     wire         take_host = hcpl_valid;
     wire         beat_valid = hcpl_valid | fcpl_valid;
@@ -114,6 +120,7 @@ module rma_reasm #(
     wire         beat_sop = take_host ? hcpl_sop : fcpl_sop;
     wire         beat_eop = take_host ? hcpl_eop : fcpl_eop;
     wire         beat_err = take_host ? hcpl_err : fcpl_err;
+    wire         beat_cut = ~take_host & fcpl_cut;
 
     // Header fields
     wire [7:0]  beat_kind = beat_hdr[7:0];
@@ -130,8 +137,8 @@ module rma_reasm #(
     wire        length_ok = (beat_length != 10'd0) & (beat_length <= 10'd64);
     wire        ending = byte_count <= {4'd0, payload};
     wire [8:0]  surplus = payload - byte_count[8:0];
-    wire        successful = (beat_kind == KIND_CPLD) & (beat_completion_status == 3'd0);
-    wire        clean = successful & ~beat_poisoned & length_ok & (~ending | (surplus[8:2] == 7'd0));
+    wire        shaped = (beat_kind == KIND_CPLD) & length_ok & (~ending | (surplus[8:2] == 7'd0));
+    wire        failed = beat_completion_status != 3'd0;
     wire [8:0]  after = ending ? 9'd0 : byte_count[8:0] - payload;
 
     // Look up the tag, with the update in flight
@@ -158,13 +165,16 @@ module rma_reasm #(
     reg         decode_sop;
     reg         decode_eop;
     reg         decode_err;
+    reg         decode_cut;
     reg [255:0] decode_data;
     reg [7:0]   decode_tag;
     reg [6:0]   decode_lower;
     reg [6:0]   decode_length;
     reg [12:0]  decode_byte_count;
     reg [8:0]   decode_after;
-    reg         decode_clean;
+    reg         decode_shaped;
+    reg         decode_failed;
+    reg         decode_poisoned;
     reg         decode_ending;
     reg         decode_active;
     reg         decode_quarantine;
@@ -195,13 +205,16 @@ module rma_reasm #(
         decode_sop <= beat_sop;
         decode_eop <= beat_eop;
         decode_err <= beat_err;
+        decode_cut <= beat_cut;
         decode_data <= beat_data;
         decode_tag <= beat_tag;
         decode_lower <= beat_lower;
         decode_length <= beat_length[6:0];
         decode_byte_count <= byte_count;
         decode_after <= after;
-        decode_clean <= clean;
+        decode_shaped <= shaped;
+        decode_failed <= failed;
+        decode_poisoned <= beat_poisoned;
         decode_ending <= ending;
         decode_active <= lookup_active;
         decode_quarantine <= lookup_quarantine;
@@ -259,12 +272,16 @@ module rma_reasm #(
         end
     endgenerate
 
-    // Count an error completion as every byte from its first to the end of the request
+    // Count a completion with a failed status as every byte from its first to
+    // the end of the request, because the completer sends nothing after it.
+    // A poisoned or err completion is counted by its own bytes, and a
+    // malformed one not at all, as the rest of the request can still arrive.
     wire       fits = (covered & ~tag_missing) == 4'd0;
-    wire       sound = decode_clean & ~decode_err & in_request & lower_ok & start_ok & end_ok;
+    wire       formed = decode_shaped & in_request & lower_ok & start_ok & end_ok;
+    wire       sound = formed & ~decode_failed & ~decode_poisoned & ~decode_err;
     wire       well = sound & fits;
-    wire [3:0] left_missing = tag_missing & ~(sound ? covered : rest);
-    wire [3:0] rest_missing = tag_missing & ~rest;
+    wire [3:0] counted = decode_failed ? rest : (formed ? covered : 4'd0);
+    wire [3:0] left_missing = tag_missing & ~counted;
     wire       completes = left_missing == 4'd0;
     wire [7:0] lane_total = {5'd0, first[4:2]} + {1'b0, decode_length} + 8'd7;
     wire [3:0] beats = lane_total[6:3];
@@ -273,7 +290,6 @@ module rma_reasm #(
     reg         host_write;
     reg         host_err;
     reg         host_completes;
-    reg [3:0]   host_rest;
     reg [2:0]   host_rotate;
     reg [2:0]   host_index;
     reg [3:0]   host_left;
@@ -282,7 +298,6 @@ module rma_reasm #(
     reg         fabric_write;
     reg         fabric_err;
     reg         fabric_completes;
-    reg [3:0]   fabric_rest;
     reg [2:0]   fabric_rotate;
     reg [2:0]   fabric_index;
     reg [3:0]   fabric_left;
@@ -293,9 +308,8 @@ module rma_reasm #(
                                  decode_host ? host_write : fabric_write;
     wire         current_completes = decode_sop ? completes :
                                      decode_host ? host_completes : fabric_completes;
-    wire [3:0]   current_rest = decode_sop ? rest_missing :
-                                decode_host ? host_rest : fabric_rest;
     wire         current_err = decode_err | (~decode_sop & (decode_host ? host_err : fabric_err));
+    wire         current_cut = decode_cut & ~decode_host;
     wire [2:0]   current_rotate = decode_sop ? decode_lower[4:2] :
                                   decode_host ? host_rotate : fabric_rotate;
     wire [2:0]   current_index = decode_sop ? first[7:5] :
@@ -366,7 +380,6 @@ module rma_reasm #(
     always @(posedge host_clock) begin
         host_err <= current_err;
         host_completes <= current_completes;
-        host_rest <= current_rest;
         host_rotate <= current_rotate;
         host_index <= current_index + 3'd1;
         host_left <= current_left - {3'd0, current_left != 4'd0};
@@ -377,7 +390,6 @@ module rma_reasm #(
     always @(posedge fabric_clock) begin
         fabric_err <= current_err;
         fabric_completes <= current_completes;
-        fabric_rest <= current_rest;
         fabric_rotate <= current_rotate;
         fabric_index <= current_index + 3'd1;
         fabric_left <= current_left - {3'd0, current_left != 4'd0};
@@ -390,8 +402,7 @@ module rma_reasm #(
     wire start_fail = start_accept & ~well;
     wire start_held = start_beat & held;
     wire fail_any = start_fail | late_fail;
-    wire rest_open = current_rest != 4'd0;
-    wire still_open = late_fail ? rest_open : ~completes;
+    wire still_open = late_fail ? ~current_completes : ~completes;
     wire held_end = start_held & completes;
 
     always @(posedge clk) begin
@@ -408,13 +419,26 @@ module rma_reasm #(
         end
     end
 
+    // Count a timeout where it fails the read, as a read that closes in the
+    // same cycle keeps its status
+    wire timeout_fails = timeout_valid & active[timeout_tag[5:0]] &
+                         ~(update_valid & update_close & (update_tag == timeout_tag[5:0])) &
+                         ~(grant_valid & (grant_tag[5:0] == timeout_tag[5:0]));
+
+    always @(posedge clk) begin
+        if (rst)
+            count_timeout <= 1'b0;
+        else
+            count_timeout <= timeout_fails;
+    end
+
     always @(posedge clk) begin
         update_tag <= current_tag;
-        update_missing_write <= start_accept | start_held | late_fail;
-        update_missing <= late_fail ? current_rest : left_missing;
+        update_missing_write <= start_accept | start_held;
+        update_missing <= left_missing;
         update_close <= fail_any | (start_accept & well & completes);
         update_fail <= fail_any;
-        update_status <= decode_host ? STATUS_HOST : STATUS_FABRIC;
+        update_status <= decode_host ? STATUS_HOST : (late_fail & current_cut) ? STATUS_DOWN : STATUS_FABRIC;
         update_quarantine_set <= fail_any & still_open;
         update_quarantine_clear <= held_end;
         cpl_done_tag <= {2'b00, current_tag};

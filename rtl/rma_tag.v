@@ -36,12 +36,16 @@ module rma_tag #(
     output [47:0]  hrd_addr,
     output [8:0]   hrd_len,
     output [5:0]   hrd_tag,
+    input  [2:0]   hrd_held_valid,
+    input  [17:0]  hrd_held_tag,
 
     output         frd_valid,
     input          frd_ready,
     output [47:0]  frd_addr,
     output [8:0]   frd_len,
     output [5:0]   frd_tag,
+    input  [2:0]   frd_held_valid,
+    input  [17:0]  frd_held_tag,
 
     output reg     grant_valid,
     output reg [7:0] grant_tag,
@@ -68,8 +72,7 @@ module rma_tag #(
     output [57:0]  ctx_read_data,
 
     input          fabric_down,
-    input  [15:0]  cpl_timeout,
-    output reg     count_timeout
+    input  [15:0]  cpl_timeout
 );
 
     localparam CAP           = TAGS - 8;
@@ -355,17 +358,28 @@ module rma_tag #(
     );
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             timeout_valid <= 1'b0;
-            count_timeout <= 1'b0;
-        end else begin
+        else
             timeout_valid <= report_now;
-            count_timeout <= report_now;
-        end
     end
 
     always @(posedge clk)
         timeout_tag <= {2'b00, report_tag};
+
+    // Mark the tags whose requests still wait in a transmit unit
+    reg [63:0] held;
+    integer    stage;
+
+    always @* begin
+        held = 64'd0;
+        for (stage = 0; stage < 3; stage = stage + 1) begin
+            if (hrd_held_valid[stage])
+                held[hrd_held_tag[6*stage +: 6]] = 1'b1;
+            if (frd_held_valid[stage])
+                held[frd_held_tag[6*stage +: 6]] = 1'b1;
+        end
+    end
 
     // Per-tag state
     genvar tag;
@@ -391,9 +405,12 @@ module rma_tag #(
             wire report_hit  = report_now & (report_tag == tag);
             wire expire_hit  = age_tick & running_bit & ~draining_bit & (age == AGE_TIMEOUT);
             wire drain_hit   = draining_bit & ((age_tick & (age == AGE_DRAIN)) | settle_done);
+            wire wait_hit    = draining_bit & held[tag];
             wire free_hit    = busy_bit & ~running_bit & (released_bit | release_hit);
 
-            // Tags leave reset quarantined until the reset drain ends.
+            // Tags leave reset quarantined until the reset drain ends. The
+            // drain restarts while the request has not left the pins, as its
+            // completions can only follow it.
             always @(posedge clk) begin
                 if (rst) begin
                     busy_bit <= 1'b1;
@@ -423,7 +440,7 @@ module rma_tag #(
                     end else if (done_hit) begin
                         running_bit <= 1'b0;
                         draining_bit <= 1'b0;
-                    end else if (open_hit | fabric_hit | expire_hit) begin
+                    end else if (open_hit | fabric_hit | expire_hit | wait_hit) begin
                         draining_bit <= 1'b1;
                         age <= 5'd0;
                     end else if (drain_hit) begin

@@ -219,6 +219,7 @@ module rma_engine_tb;
     board = new();
     board.period_ns = period_ns;
     board.seed = seed;
+    if (!$value$plusargs("tags=%d", board.tag_count)) board.tag_count = 64;
     board.test_name = test_name;
     board.verbose = $test$plusargs("verbose");
     if (!$value$plusargs("error_limit=%d", board.error_limit)) board.error_limit = 10;
@@ -340,33 +341,39 @@ module rma_engine_tb;
   // Ports behind a reset accept nothing
   int core_low_edges;
   int half_low_edges;
-  int fabric_core_edges;
-  realtime core_assert_time;
+  int core_clear_edge;
+  realtime core_clear_time;
 
+  // The core logic is cleared at the fourth edge after the first edge that samples
+  // the pin low (interface, resets). +core_clear_edge=2 gives the edge of the RTL
+  // before that clear was delayed, on which this check must fail.
   initial begin
     core_low_edges = 0;
     half_low_edges = 0;
-    fabric_core_edges = 0;
-    core_assert_time = 1.0e18;
+    core_clear_time = 1.0e18;
+    if (!$value$plusargs("core_clear_edge=%d", core_clear_edge)) core_clear_edge = 4;
   end
 
-  // Count, between edges, the edges up to the next one with the reset pin low
+  // Count, between edges, the edges up to the next one with the reset pin low.
+  // The first edge that samples the pin low is the edge after the first count.
   always @(posedge core_clk) begin
     #(period_ns * 0.35);
     if (!core_rst_n) core_low_edges++;
     else core_low_edges = 0;
-    if (core_low_edges == 2) core_assert_time = core_edge_time + period_ns;
-    if (core_rst_n) core_assert_time = 1.0e18;
+    if (core_low_edges == 1) core_clear_time = core_edge_time + (core_clear_edge + 1) * period_ns;
+    if (core_rst_n) core_clear_time = 1.0e18;
     if (core_low_edges >= 3 && hrx_ready) board.fail("hrx_ready is 1 while the core is in reset");
   end
 
+  // Check frx_ready as the next half edge will sample it, from the edge that clears the core logic on
   always @(posedge half_clk) begin
     #(period_ns * 0.45);
     if (!half_rst_n) half_low_edges++;
     else half_low_edges = 0;
-    if (!core_rst_n && half_edge_time + 2.0 * period_ns > core_assert_time) fabric_core_edges++;
-    else if (core_rst_n) fabric_core_edges = 0;
-    if ((half_low_edges >= 3 || fabric_core_edges >= 2) && frx_ready)
+    if (armed && !core_rst_n && half_edge_time + 2.0 * period_ns > core_clear_time - 0.25 * period_ns && frx_ready)
+      board.fail($sformatf("frx_ready is 1 for a half edge %0d core cycles after the edge that clears the core logic",
+                           int'((half_edge_time + 2.0 * period_ns - core_clear_time) / period_ns)));
+    if (half_low_edges >= 3 && frx_ready)
       board.fail("frx_ready is 1 while the logic behind it is in reset");
     if (half_low_edges >= 3 && (s_axil_awready || s_axil_wready || s_axil_arready))
       board.fail("an AXI ready is 1 while the half domain is in reset");

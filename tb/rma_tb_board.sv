@@ -27,6 +27,8 @@ package rma_tb_board_pkg;
     realtime quarantine_end;
     bit ended;
     bit counted;
+    bit cut;
+    bit near_timeout;
     fate_t fate;
   } read_t;
 
@@ -52,6 +54,10 @@ package rma_tb_board_pkg;
     real credit_delay_ns[2];
     bit credit_hold[2][3];
     int pending_responses[2];
+    int split_bytes[2];
+    longint host_beats;
+    int rest_delay_cycles[2][2];
+    bit requests_held[2];
 
     // Memories
     byte unsigned host_memory[longint unsigned];
@@ -83,6 +89,7 @@ package rma_tb_board_pkg;
     piece_t stale_pieces[$];
     int retired_count;
     int entry_queues[$];
+    rma_tb_descriptor late_requests[$];
 
     // Descriptor whose completion a scan shift cut, and what became of it
     int cut_descriptor;
@@ -91,7 +98,15 @@ package rma_tb_board_pkg;
     int cut_wrong_bytes;
 
     // Reads by tag
+    int tag_count;
     read_t reads[64];
+
+    // Completions that the controllers still owe, by read serial
+    int owed[int];
+    int owed_tag[int];
+    int owed_port[int];
+    realtime owed_request[int];
+    realtime owed_until[int];
     int next_serial;
     int outstanding;
     int max_outstanding;
@@ -142,6 +157,8 @@ package rma_tb_board_pkg;
       outstanding = 0;
       max_outstanding = 0;
       tags_seen = '0;
+      tag_count = 64;
+      host_beats = 0;
       core_fall_time = 0.0;
       core_rise_time = 0.0;
       half_fall_time = 0.0;
@@ -149,6 +166,7 @@ package rma_tb_board_pkg;
         reads[tag].valid = 1'b0;
         reads[tag].ended = 1'b0;
         reads[tag].counted = 1'b0;
+        reads[tag].cut = 1'b0;
         reads[tag].serial = 0;
       end
       for (int port = 0; port < 2; port++) begin
@@ -165,6 +183,9 @@ package rma_tb_board_pkg;
         credit_delay_ns[port] = 40.0;
         credit_hold[port] = '{0, 0, 0};
         pending_responses[port] = 0;
+        split_bytes[port] = 64;
+        rest_delay_cycles[port] = '{200, 600};
+        requests_held[port] = 1'b0;
         reads_issued[port] = 0;
         boundary_end[port] = 0.0;
       end
@@ -354,9 +375,16 @@ package rma_tb_board_pkg;
     // Check that a tag may be issued
     function void check_tag(int port, int tag);
       read_t read;
-      if (tag >= 64) begin
-        fail($sformatf("read on port %0d uses tag %0d, beyond the 64 tags", port, tag));
+      if (tag >= tag_count) begin
+        fail($sformatf("read on port %0d uses tag %0d, beyond the %0d tags", port, tag, tag_count));
         return;
+      end
+
+      // A tag is unique among the requests whose completions can still arrive
+      foreach (owed[serial]) begin
+        if (owed_tag[serial] != tag || owed[serial] <= 0 || $realtime >= owed_until[serial]) continue;
+        fail($sformatf("tag %0d issued again on port %0d %0.1f ns after its read on port %0d, with %0d completions due",
+                       tag, port, $realtime - owed_request[serial], owed_port[serial], owed[serial]));
       end
       if ($realtime < core_quarantine_end)
         fail($sformatf("tag %0d issued %0.1f ns before the reset quarantine ends", tag,
@@ -397,6 +425,7 @@ package rma_tb_board_pkg;
     function int fate_status(int port, fate_t fate);
       case (fate)
         FATE_NORMAL, FATE_WRONG_PORT: return STATUS_SUCCESS;
+        FATE_NEAR_TIMEOUT: return STATUS_SUCCESS;
         FATE_DROPPED, FATE_LATE, FATE_FIRST_LATE, FATE_LATE_REVERSED: return STATUS_TIMEOUT;
         default: return (port == HOST) ? STATUS_HOST_ERROR : STATUS_FABRIC_ERROR;
       endcase
@@ -417,12 +446,41 @@ package rma_tb_board_pkg;
       serial = next_serial;
       next_serial++;
       check_tag(port, tag);
-      if (tag >= 64) return FATE_NORMAL;
+      if (tag >= tag_count) return FATE_NORMAL;
       tags_seen[tag] = 1'b1;
 
       // Classify reads around a reset
       stale = core_in_reset || $realtime < core_stale_end;
       if (port == FABRIC && (half_in_reset || $realtime < half_stale_end)) stale = 1'b1;
+
+      // A request that leaves after its descriptor retired on its timeout draws late completions only
+      foreach (late_requests[i]) begin
+        descriptor = late_requests[i];
+        if (descriptor.direction != direction || descriptor.read_source[descriptor.issued] != address ||
+            descriptor.read_length[descriptor.issued] != length)
+          continue;
+        descriptor.issued++;
+        if (descriptor.issued >= descriptor.read_length.size()) late_requests.delete(i);
+        read.valid = 1'b1;
+        read.port = port;
+        read.state = READ_FAILED;
+        read.descriptor = -1;
+        read.read_index = 0;
+        read.serial = serial;
+        read.address = address;
+        read.length = length;
+        read.issued = $realtime;
+        read.quarantine_end = $realtime + 2.0 * timeout_ns() - cycles_ns(64);
+        read.ended = 1'b0;
+        read.counted = 1'b0;
+        read.cut = 1'b0;
+        read.near_timeout = 1'b0;
+        read.fate = FATE_NORMAL;
+        reads[tag] = read;
+        if (verbose) note($sformatf("read port %0d tag %0d %h+%0d sent after its descriptor retired", port, tag,
+                                    address, length));
+        return FATE_NORMAL;
+      end
 
       // Match the read to its descriptor
       matched = 1'b0;
@@ -458,6 +516,8 @@ package rma_tb_board_pkg;
       read.issued = $realtime;
       read.quarantine_end = $realtime + 2.0 * timeout_ns() - cycles_ns(64);
       read.ended = 1'b0;
+      read.cut = 1'b0;
+      read.near_timeout = 1'b0;
       fate = FATE_NORMAL;
       if (matched) begin
         index = match_read(descriptor, address, length);
@@ -477,6 +537,13 @@ package rma_tb_board_pkg;
         fate = descriptor.fate[index];
         if (stale) fate = FATE_NORMAL;
         descriptor.read_status.push_back(fate_status(port, fate));
+
+        // A read answered near its timeout, or held at the port past it, may fail with status 3
+        if (fate == FATE_NEAR_TIMEOUT || requests_held[port]) begin
+          descriptor.held = requests_held[port];
+          descriptor.may_time_out[index] = 1'b1;
+          read.near_timeout = 1'b1;
+        end
         if (fate == FATE_DROPPED || fate == FATE_LATE || fate == FATE_FIRST_LATE ||
             fate == FATE_LATE_REVERSED) begin
           read.state = READ_DOOMED;
@@ -485,9 +552,10 @@ package rma_tb_board_pkg;
             descriptor.retire_not_before = $realtime + timeout_ns() - cycles_ns(64);
         end
         if (stale || descriptor.tolerant) add_pieces(descriptor, index, PIECE_UNCERTAIN);
+        else if (read.near_timeout) add_pieces(descriptor, index, PIECE_IF_SUCCESS);
         else add_pieces(descriptor, index, fate_status(port, fate) == STATUS_SUCCESS ? PIECE_PENDING : PIECE_FAILED);
       end
-      read.counted = read.state == READ_LIVE && fate == FATE_NORMAL;
+      read.counted = read.state == READ_LIVE && (fate == FATE_NORMAL || fate == FATE_NEAR_TIMEOUT);
       read.fate = fate;
       if (verbose)
         note($sformatf("read port %0d tag %0d %h+%0d %s read %0d fate %s%s", port, tag, address, length,
@@ -501,6 +569,28 @@ package rma_tb_board_pkg;
       return fate;
     endfunction
 
+    // Record the completions that a controller will send for one read. It
+    // gives up on them twice the timeout after the request, as the drain does.
+    function void owe(int serial, int tag, int port, int count);
+      if (count <= 0) return;
+      owed[serial] = count;
+      owed_tag[serial] = tag;
+      owed_port[serial] = port;
+      owed_request[serial] = $realtime;
+      owed_until[serial] = $realtime + 2.0 * timeout_ns() - cycles_ns(64);
+    endfunction
+
+    function void paid(int serial);
+      if (!owed.exists(serial)) return;
+      owed[serial]--;
+      if (owed[serial] > 0) return;
+      owed.delete(serial);
+      owed_tag.delete(serial);
+      owed_port.delete(serial);
+      owed_request.delete(serial);
+      owed_until.delete(serial);
+    endfunction
+
     // Stop counting a read as outstanding
     function void uncount(int tag);
       if (reads[tag].counted) outstanding--;
@@ -511,7 +601,7 @@ package rma_tb_board_pkg;
     function void on_rx_accepted(int port, rma_tb_tlp tlp);
       read_t read;
       bit certain;
-      certain = !core_in_reset && $realtime >= boundary_end[port];
+      certain = !core_in_reset && tlp.sop_time >= boundary_end[port];
       if (port == FABRIC && half_in_reset) certain = 1'b0;
       if (verbose)
         note($sformatf("port %0d took %s header %h tag %0d", port, tlp.meta.name(), tlp.header, tlp.tag));
@@ -520,7 +610,8 @@ package rma_tb_board_pkg;
         META_RX_DROP: expect_count(COUNT_RX_DROP, certain);
         META_FRX_DROP: expect_count(COUNT_FRX_DROP, certain);
         META_UNEXPECTED: begin
-          if (tlp.tag < 64 && reads[tlp.tag].valid && !reads[tlp.tag].ended && reads[tlp.tag].state == READ_LIVE) begin
+          if (tlp.tag < tag_count && reads[tlp.tag].valid && !reads[tlp.tag].ended &&
+              reads[tlp.tag].state == READ_LIVE) begin
             if (reads[tlp.tag].port == port) fail($sformatf("bench sent a stray completion for live tag %0d", tlp.tag));
             else expect_count(COUNT_CPL_WRONG_PORT, certain);
           end else begin
@@ -535,13 +626,15 @@ package rma_tb_board_pkg;
             expect_count(COUNT_CPL_UNEXPECTED, certain);
         end
         META_COMPLETION: begin
+          paid(tlp.serial);
           read = reads[tlp.tag];
           if (!read.valid || read.serial != tlp.serial) begin
             expect_count(COUNT_CPL_UNEXPECTED, certain);
           end else if (read.state == READ_LIVE && !read.ended) begin
-            if ($realtime > read.issued + timeout_ns() - cycles_ns(64))
+            if (read.near_timeout) expect_count(COUNT_CPL_UNEXPECTED, 1'b0);
+            else if (tlp.offer_time > read.issued + timeout_ns() - cycles_ns(64))
               fail($sformatf("bench answered tag %0d only %0.1f ns after its request, past the timeout", tlp.tag,
-                             $realtime - read.issued));
+                             tlp.offer_time - read.issued));
             if (tlp.ending) begin
               reads[tlp.tag].ended = 1'b1;
               uncount(tlp.tag);
@@ -614,6 +707,8 @@ package rma_tb_board_pkg;
         if (piece.state == PIECE_PENDING) break;
         if (piece.state == PIECE_UNCERTAIN && descriptors.exists(piece.descriptor))
           descriptors[piece.descriptor].missed++;
+        if (piece.state == PIECE_IF_SUCCESS && descriptors.exists(piece.descriptor))
+          descriptors[piece.descriptor].near_missed++;
         void'(pieces[direction].pop_front());
       end
 
@@ -632,6 +727,9 @@ package rma_tb_board_pkg;
                          pieces[direction][0].read_index,
                          descriptors.exists(pieces[direction][0].descriptor) ?
                          descriptors[pieces[direction][0].descriptor].describe() : "a retired descriptor"));
+        else if (unsent_read(direction, address, length) != "")
+          fail($sformatf("write %h+%0d on port %0d belongs to %s, whose request has not left the engine", address,
+                         length, port, unsent_read(direction, address, length)));
         else
           fail($sformatf("write %h+%0d on port %0d matches no read", address, length, port));
 
@@ -662,12 +760,24 @@ package rma_tb_board_pkg;
       if (descriptors.exists(piece.descriptor)) begin
         descriptor = descriptors[piece.descriptor];
         descriptor.written++;
+        if (piece.state == PIECE_IF_SUCCESS) descriptor.near_written++;
       end
       if (direction == PUT) begin
         put_bytes += length;
         put_sample_time.push_back($realtime);
         put_sample_bytes.push_back(put_bytes);
       end
+    endfunction
+
+    // Name the planned read whose write this is, if its request has not been seen
+    function string unsent_read(int direction, longint unsigned address, int length);
+      foreach (descriptors[id]) begin
+        if (descriptors[id].direction != direction) continue;
+        for (int i = descriptors[id].issued; i < descriptors[id].read_length.size(); i++)
+          if (descriptors[id].read_destination[i] == address)
+            return $sformatf("read %0d of %s", i, descriptors[id].describe());
+      end
+      return "";
     endfunction
 
     // A TLP was closed with abort
@@ -701,6 +811,8 @@ package rma_tb_board_pkg;
       int direction;
       bit phase;
       bit allowed;
+      int least;
+      int most;
       longint unsigned expected_address;
 
       queue = int'((address - CQ_REGION) / CQ_STRIDE);
@@ -732,7 +844,7 @@ package rma_tb_board_pkg;
         fail($sformatf("entry of queue %0d has reserved bits set: %h %h %h %h", queue, dword[0], dword[1], dword[2],
                        dword[3]));
       entry_queues.push_back(queue);
-      allowed = status == descriptor.expected_status();
+      allowed = descriptor.status_allowed(status);
       if (descriptor.tolerant && status == STATUS_FABRIC_RESET) allowed = 1'b1;
       if (descriptor.id == cut_descriptor) begin
         allowed = 1'b1;
@@ -758,10 +870,16 @@ package rma_tb_board_pkg;
             fail($sformatf("entry of %s arrived before its write to %h", descriptor.describe(),
                            pieces[direction][i].destination));
           if (pieces[direction][i].state == PIECE_UNCERTAIN) descriptor.missed++;
+          if (pieces[direction][i].state == PIECE_IF_SUCCESS) descriptor.near_missed++;
           pieces[direction].delete(i);
           i--;
         end
-        if (descriptor.issued < descriptor.read_length.size() &&
+        // Reads held at the port past their timeout can leave after the retire
+        if (descriptor.issued < descriptor.read_length.size() && descriptor.held && status == STATUS_TIMEOUT) begin
+          count_min[COUNT_TIMEOUT] += descriptor.read_length.size() - descriptor.issued;
+          count_max[COUNT_TIMEOUT] += descriptor.read_length.size() - descriptor.issued;
+          late_requests.push_back(descriptor);
+        end else if (descriptor.issued < descriptor.read_length.size() &&
             !(descriptor.tolerant && status == STATUS_FABRIC_RESET))
           fail($sformatf("%s retired after %0d of %0d reads", descriptor.describe(), descriptor.issued,
                          descriptor.read_length.size()));
@@ -769,6 +887,16 @@ package rma_tb_board_pkg;
           fail($sformatf("%s retired with status %0d but %0d of its writes were lost", descriptor.describe(), status,
                          descriptor.missed));
         if (current[direction] == descriptor.id) current[direction] = -1;
+
+        // Reads near their timeout write only if they succeed, and count only if they fail
+        descriptor.timeouts_possible(status, least, most);
+        count_min[COUNT_TIMEOUT] += least;
+        count_max[COUNT_TIMEOUT] += most;
+        if (status == STATUS_SUCCESS && descriptor.near_missed > 0)
+          fail($sformatf("%s retired with status 0 but %0d writes of reads near their timeout were lost",
+                         descriptor.describe(), descriptor.near_missed));
+        if (status == STATUS_TIMEOUT && descriptor.read_length.size() == 1 && descriptor.near_written > 0)
+          fail($sformatf("%s retired with status 3 but its read wrote its data", descriptor.describe()));
       end
 
       // Check the memory behind a successful descriptor
@@ -862,6 +990,7 @@ package rma_tb_board_pkg;
             (reads[tag].state == READ_LIVE || reads[tag].state == READ_DOOMED)) begin
           uncount(tag);
           reads[tag].state = READ_MAYBE_STALE;
+          reads[tag].cut = 1'b1;
         end
       end
       foreach (descriptors[id]) begin
@@ -878,6 +1007,13 @@ package rma_tb_board_pkg;
 
     function void half_reset_rise();
       half_in_reset = 1'b0;
+
+      // A fabric read whose completions had not all come in by now was in flight
+      foreach (reads[tag]) begin
+        if (!reads[tag].valid || !reads[tag].cut || reads[tag].ended) continue;
+        if (descriptors.exists(reads[tag].descriptor)) descriptors[reads[tag].descriptor].must_fail_reset = 1'b1;
+      end
+      foreach (reads[tag]) reads[tag].cut = 1'b0;
       half_stale_end = $realtime + cycles_ns(48);
       half_tolerance_end = $realtime + cycles_ns(96);
       boundary_end[FABRIC] = $realtime + cycles_ns(48);

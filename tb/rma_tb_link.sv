@@ -45,6 +45,9 @@ module rma_tb_link
   int turn;
   bit hold_after_sop;
   bit holding;
+  int stall_edges;
+  int stall_limit;
+  longint stall_host_beats;
 
   // Transmit monitor state
   bit open;
@@ -73,6 +76,8 @@ module rma_tb_link
 
   initial begin
     busy = 1'b0;
+    stall_edges = 0;
+    stall_limit = 32;
     hold_after_sop = 1'b0;
     holding = 1'b0;
     seen_rx_ready = 1'b0;
@@ -159,10 +164,10 @@ module rma_tb_link
     response.tag = tag;
     finish = address + longint'(length);
 
-    // Cut at 64-byte boundaries
+    // Cut at 64-byte boundaries, or at larger ones where the run asks for them
     start = address;
     while (start < finish) begin
-      cut = (start | 64'h3F) + 1;
+      cut = (start | longint'(board.split_bytes[PORT] - 1)) + 1;
       if (fate == FATE_NORMAL && $urandom_range(99) < board.random_split_percent[PORT])
         cut += 64 * longint'($urandom_range(0, 3));
       if (cut > finish) cut = finish;
@@ -195,6 +200,8 @@ module rma_tb_link
         while (response.splits.size() > 1) void'(response.splits.pop_back());
       end
       FATE_LATE_REVERSED: response.splits.reverse();
+      FATE_POISONED_FIRST: response.splits[0].header[18] = 1'b1;
+      FATE_ERR_FIRST: response.splits[0].err_beat = 0;
 
       // Send an error for the tail ahead of the earlier splits
       FATE_ERROR_AHEAD: begin
@@ -233,6 +240,18 @@ module rma_tb_link
       board.offer(OTHER, stray);
     end
     response.due = $realtime + delay;
+    board.owe(serial, tag, PORT, response.splits.size());
+
+    // Send the rest of a read whose first split failed some hundred cycles later,
+    // as the completer still does for a poisoned or err-marked completion
+    if ((fate == FATE_POISONED_FIRST || fate == FATE_ERR_FIRST) && response.splits.size() > 1) begin
+      rest = new();
+      rest.tag = tag;
+      rest.due = response.due + cycles_ns($urandom_range(board.rest_delay_cycles[PORT][0],
+                                                         board.rest_delay_cycles[PORT][1]));
+      while (response.splits.size() > 1) rest.splits.push_front(response.splits.pop_back());
+      queue_response(rest);
+    end
 
     // Hold the earlier splits back until the tag could have been reused.
     // Failure markers leave in issue order, so a failed tag can come free
@@ -266,6 +285,21 @@ module rma_tb_link
     index = pending.size();
     while (index > 0 && pending[index - 1].due > response.due) index--;
     pending.insert(index, response);
+  endfunction
+
+  // Hold back all but the first split of a tag's read until a set time
+  function automatic void defer_rest(int tag, realtime due);
+    rma_tb_response rest;
+    for (int i = pending.size() - 1; i >= 0; i--) begin
+      if (pending[i].tag != tag || pending[i].splits.size() < 2) continue;
+      rest = new();
+      rest.tag = tag;
+      rest.due = due;
+      while (pending[i].splits.size() > 1) rest.splits.push_front(pending[i].splits.pop_back());
+      queue_response(rest);
+      return;
+    end
+    board.fail($sformatf("port %0d: no split of tag %0d left to hold back", PORT, tag));
   endfunction
 
   // Pick the next TLP to offer
@@ -325,7 +359,7 @@ module rma_tb_link
     if (finish - start > 256) board.fail($sformatf("port %0d sent %0d bytes in one TLP", PORT, finish - start));
     if ((start >> 8) != ((finish - 1) >> 8))
       board.fail($sformatf("port %0d sent %h+%0d across a 256-byte boundary", PORT, start, finish - start));
-    if (value[7:0] == KIND_MRD && value[39:32] >= 64)
+    if (value[7:0] == KIND_MRD && value[39:32] >= board.tag_count)
       board.fail($sformatf("port %0d sent tag %0d", PORT, value[39:32]));
   endfunction
 
@@ -398,6 +432,20 @@ module rma_tb_link
 
   // Take the beat offered at the last edge and offer the next one
   function automatic void receive_step();
+
+    // Bound the wait of a fabric beat by the shortest timeout the engine allows (64 core
+    // cycles), because a get whose completions come in time must not time out
+    if (PORT == FABRIC && rx_valid && !seen_rx_ready && !behind_reset) begin
+      if (stall_edges == 0) stall_host_beats = board.host_beats;
+      stall_edges++;
+    end else begin
+      stall_edges = 0;
+    end
+    if (stall_edges == stall_limit + 1)
+      board.fail($sformatf("frx_ready held a beat of tag %0d for more than %0d half cycles while hrx_ took %0d beats",
+                           busy ? sending.tag : -1, stall_limit, board.host_beats - stall_host_beats));
+
+    if (PORT == HOST && rx_valid && seen_rx_ready) board.host_beats++;
     if (rx_valid && seen_rx_ready) begin
       if (!busy) begin
         board.fail($sformatf("port %0d: bench lost track of the beat it offered", PORT));
@@ -425,6 +473,7 @@ module rma_tb_link
           rx_data[32*k+:32] = (beat * LANES + k < sending.payload.size()) ? sending.payload[beat * LANES + k] :
                                                                               $urandom();
         rx_hdr = (beat == 0) ? sending.header : {$urandom(), $urandom(), $urandom(), $urandom()};
+        if (sending.offer_time < 0.0) sending.offer_time = $realtime;
         rx_sop = beat == 0;
         rx_eop = beat == beats - 1;
         rx_err = beat == sending.err_beat;

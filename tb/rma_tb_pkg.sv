@@ -82,7 +82,10 @@ package rma_tb_pkg;
     FATE_FIRST_LATE,
     FATE_WRONG_PORT,
     FATE_LATE_REVERSED,
-    FATE_ERROR_AHEAD
+    FATE_ERROR_AHEAD,
+    FATE_POISONED_FIRST,
+    FATE_ERR_FIRST,
+    FATE_NEAR_TIMEOUT
   } fate_t;
 
   // Injected TLP purposes
@@ -100,6 +103,7 @@ package rma_tb_pkg;
   localparam int PIECE_PENDING = 0;
   localparam int PIECE_FAILED = 1;
   localparam int PIECE_UNCERTAIN = 2;
+  localparam int PIECE_IF_SUCCESS = 3;
 
   // Outstanding read states
   localparam int READ_LIVE = 0;
@@ -163,6 +167,7 @@ package rma_tb_pkg;
     int serial;
     bit ending;
     realtime sop_time;
+    realtime offer_time;
 
     function new();
       header = '0;
@@ -172,6 +177,7 @@ package rma_tb_pkg;
       serial = 0;
       ending = 1'b0;
       sop_time = 0.0;
+      offer_time = -1.0;
     endfunction
   endclass
 
@@ -202,6 +208,7 @@ package rma_tb_pkg;
     int read_length[$];
     fate_t fate[$];
     int tail_status;
+    bit may_time_out[$];
 
     // Progress seen on the ports
     int issued;
@@ -210,6 +217,9 @@ package rma_tb_pkg;
     int written;
     bit tolerant;
     bit must_fail_reset;
+    bit held;
+    int near_missed;
+    int near_written;
     realtime retire_not_before;
     realtime posted_time;
 
@@ -220,6 +230,9 @@ package rma_tb_pkg;
       written = 0;
       tolerant = 1'b0;
       must_fail_reset = 1'b0;
+      held = 1'b0;
+      near_missed = 0;
+      near_written = 0;
       retire_not_before = 0.0;
       tail_status = STATUS_SUCCESS;
       direction = NO_DIRECTION;
@@ -242,6 +255,7 @@ package rma_tb_pkg;
       read_destination.push_back(destination & ADDRESS_MASK);
       read_length.push_back(count);
       fate.push_back(FATE_NORMAL);
+      may_time_out.push_back(1'b0);
     endfunction
 
     // Cut the transfer into reads
@@ -259,6 +273,7 @@ package rma_tb_pkg;
       read_destination.delete();
       read_length.delete();
       fate.delete();
+      may_time_out.delete();
       tail_status = STATUS_SUCCESS;
 
       // Reject a bad descriptor
@@ -327,6 +342,29 @@ package rma_tb_pkg;
         if (read_status[i] != STATUS_SUCCESS) return read_status[i];
       end
       return tail_status;
+    endfunction
+
+    // A read near its timeout may fail with status 3 ahead of the expected status
+    function bit status_allowed(int status);
+      for (int i = 0; i < read_status.size(); i++) begin
+        if (may_time_out[i] && status == STATUS_TIMEOUT) return 1'b1;
+        if (read_status[i] != STATUS_SUCCESS) return status == read_status[i];
+      end
+      return status == tail_status;
+    endfunction
+
+    // Reads near their timeout that can have timed out, given the status
+    function void timeouts_possible(int status, output int least, output int most);
+      bit certain_timeout;
+      least = 0;
+      most = 0;
+      certain_timeout = 1'b0;
+      foreach (read_status[i]) begin
+        if (may_time_out[i]) most++;
+        else if (read_status[i] == STATUS_TIMEOUT) certain_timeout = 1'b1;
+      end
+      if (status == STATUS_SUCCESS) most = 0;
+      if (status == STATUS_TIMEOUT && !certain_timeout && most > 0) least = 1;
     endfunction
 
     function string describe();

@@ -155,6 +155,32 @@
     random_wave(3, 9000, 30, 80000.0, "random unaligned wave");
   endtask
 
+  // A get beside puts whose host completions come back to back, so that hrx_
+  // carries a beat in every cycle for longer than the timeout
+  task automatic get_beside_full_rate_puts();
+    rma_tb_descriptor get;
+    board.note("eight 64 KB puts answered by back-to-back 256-byte completions, and a 1 KB get after 2000 cycles");
+    set_timeout(16'h10);
+    board.latency_ns[HOST] = cycles_ns(60);
+    board.latency_ns[FABRIC] = cycles_ns(10);
+    board.jitter_ns = '{0.0, 0.0};
+    board.interleave = '{2, 2};
+    board.random_split_percent = '{0, 0};
+    board.reorder_percent = '{0, 0};
+    board.gap_percent = '{0, 0};
+    board.ready_percent = '{100, 100};
+    board.split_bytes[HOST] = 256;
+    board.credit_buffer[HOST] = '{64, 2048, 64};
+    board.credit_buffer[FABRIC] = '{64, 2048, 64};
+    board.credit_delay_ns = '{40.0, 40.0};
+    for (int i = 0; i < 2; i++) for (int q = 0; q < 4; q++) void'(post_put(q, 65535, 0, 0, 1'b0));
+    ring_all();
+    core_cycles(2000);
+    get = post_read(GET, 4, 1024);
+    wait_idle(60000.0, "get beside full-rate puts");
+    board.split_bytes[HOST] = 64;
+  endtask
+
   // Mixed run
   task automatic run_mixed();
     longint reads_before;
@@ -202,6 +228,7 @@
                            reads_after - reads_before));
     board.credit_hold[HOST] = '{0, 0, 0};
     wait_idle(80000.0, "withheld credits");
+    get_beside_full_rate_puts();
 
     check_counters("mixed");
     check_rings("mixed");
@@ -358,7 +385,7 @@
     end
     ring_all();
     wait_idle(40000.0, "timeouts on every tag");
-    if ($countones(board.tags_seen) < 64)
+    if ($countones(board.tags_seen) < board.tag_count)
       board.fail($sformatf("only %0d tags were used before the timeouts", $countones(board.tags_seen)));
     check_counters("timeouts on every tag");
 
@@ -389,7 +416,7 @@
     check_counters("late first split");
 
     // Tags of reads that failed on their last byte come back at once
-    board.note("failing reads on their last completion, then loading all 64 tags");
+    board.note("failing reads on their last completion, then loading every tag");
     board.latency_ns = '{1000.0, 1000.0};
     set_timeout(TIMEOUT_RESET);
     for (int q = 0; q < 8; q++) begin
@@ -405,11 +432,162 @@
     ring_all();
     wait_idle(60000.0, "full load after failed reads");
     board.note($sformatf("%0d tags in use at once after the failed reads", board.max_outstanding));
-    if (board.max_outstanding < 64)
+    if (board.max_outstanding < board.tag_count)
       board.fail($sformatf("only %0d tags were in use at once after reads that failed on their last byte",
                            board.max_outstanding));
     check_counters("late first split and full load");
+    first_splits_fail();
+    reads_near_timeout();
+    requests_held_at_port();
     check_rings("errors");
+  endtask
+
+  // Post one 256-byte read from an aligned source on a queue and start it
+  function automatic rma_tb_descriptor post_read(int direction, int queue, int length);
+    rma_tb_descriptor descriptor;
+    if (direction == PUT) descriptor = post_put(queue, length, 0, 0, 1'b0);
+    else descriptor = post_get(queue, length, 0, 0, 1'b0);
+    board.doorbell(queue);
+    return descriptor;
+  endfunction
+
+  // Tag of the last read that a descriptor issued
+  function automatic int read_tag(rma_tb_descriptor descriptor);
+    for (int tag = 0; tag < 64; tag++)
+      if (board.reads[tag].valid && board.reads[tag].descriptor == descriptor.id &&
+          board.reads[tag].read_index == descriptor.issued - 1)
+        return tag;
+    return -1;
+  endfunction
+
+  // A read whose first split is poisoned or err-marked while its other splits
+  // are still coming, and a second read posted before they arrive
+  task automatic first_split_fails(int direction, fate_t fate, int second_split);
+    rma_tb_descriptor first;
+    rma_tb_descriptor second;
+    int port;
+    port = (direction == PUT) ? HOST : FABRIC;
+    board.note($sformatf("%s of 256 bytes with a %s first split, then a second read answered in %0d-byte splits",
+                         direction == PUT ? "put" : "get", fate == FATE_POISONED_FIRST ? "poisoned" : "err-marked",
+                         second_split));
+    board.split_bytes[port] = 64;
+    board.latency_ns[port] = cycles_ns(10);
+    board.rest_delay_cycles[port] = '{190, 190};
+    first = post_read(direction, 0, 256);
+    first.fate[0] = fate;
+    while (first.issued == 0) @(posedge core_clk);
+
+    // Answer the second read after the rest of the first
+    board.latency_ns[port] = cycles_ns(300);
+    board.split_bytes[port] = second_split;
+    core_cycles(30);
+    second = post_read(direction, 1, 256);
+    wait_idle(20000.0, "reads after a failed first split");
+    board.split_bytes[port] = 64;
+  endtask
+
+  task automatic first_splits_fail();
+    rma_tb_descriptor descriptor;
+    board.note("failing the first split of reads whose other splits still come");
+    set_timeout(16'h40);
+    board.latency_ns = '{150.0, 150.0};
+    board.interleave = '{2, 2};
+    first_split_fails(PUT, FATE_POISONED_FIRST, 64);
+    first_split_fails(PUT, FATE_ERR_FIRST, 256);
+    first_split_fails(GET, FATE_POISONED_FIRST, 64);
+    first_split_fails(GET, FATE_ERR_FIRST, 256);
+    check_counters("failed first splits");
+
+    // The same under load, with the other splits 200 to 600 cycles late
+    board.note("failing first splits under load, with the other splits 200 to 600 cycles late");
+    board.latency_ns = '{600.0, 600.0};
+    board.rest_delay_cycles = '{'{200, 600}, '{200, 600}};
+    for (int i = 0; i < 2; i++) begin
+      for (int q = 0; q < 8; q++) begin
+        descriptor = post_put(q, 4096, 0, 0, 1'b0);
+        descriptor.fate[$urandom_range(0, 15)] = (q % 2) ? FATE_ERR_FIRST : FATE_POISONED_FIRST;
+        descriptor = post_get(8 + q, 2048, 0, 0, 1'b0);
+        descriptor.fate[$urandom_range(0, 7)] = (q % 2) ? FATE_POISONED_FIRST : FATE_ERR_FIRST;
+      end
+    end
+    ring_all();
+    wait_idle(60000.0, "failed first splits under load");
+    check_counters("failed first splits under load");
+  endtask
+
+  // Single reads answered around their timeout, with TIMEOUT read after each
+  task automatic reads_near_timeout();
+    rma_tb_descriptor descriptor;
+    int direction;
+    int delay;
+    int length;
+    int offset;
+    board.note("answering single reads 50 to 65 cycles after the request, with a timeout of 64 cycles");
+    set_timeout(1);
+    board.jitter_ns = '{0.0, 0.0};
+    for (int i = 0; i < 48; i++) begin
+      direction = (i < 32) ? PUT : GET;
+      delay = 50 + i % 16;
+      board.latency_ns[direction == PUT ? HOST : FABRIC] = cycles_ns(delay);
+      length = $urandom_range(1, 32);
+      offset = 256 * $urandom_range(0, 15) + $urandom_range(0, 256 - length);
+      if (direction == PUT) descriptor = post_put(i % 16, length, offset, 0, 1'b0);
+      else descriptor = post_get(i % 16, length, offset, 0, 1'b0);
+      descriptor.fate[0] = FATE_NEAR_TIMEOUT;
+      board.doorbell(i % 16);
+      wait_idle(20000.0, "read near its timeout");
+      core_cycles(300);
+      check_counters($sformatf("%s answered %0d cycles after its request", direction == PUT ? "put" : "get", delay));
+    end
+    set_timeout(16);
+  endtask
+
+  // Let the reads of one descriptor leave one at a time, 300 to 700 cycles
+  // apart, by non-posted credits on htx_ and by ftx_ready on ftx_
+  task automatic release_one_by_one(rma_tb_descriptor descriptor);
+    int port;
+    int issued;
+    port = (descriptor.direction == PUT) ? HOST : FABRIC;
+    while (descriptor.issued < descriptor.read_length.size() && board.posted[descriptor.queue].size() > 0) begin
+      core_cycles($urandom_range(300, 700));
+      issued = descriptor.issued;
+      if (port == HOST) board.credit_hold[HOST][2] = 1'b0;
+      else board.ready_percent[FABRIC] = 100;
+      for (int cycles = 0; cycles < 200 && descriptor.issued == issued; cycles++) @(posedge core_clk);
+      if (port == HOST) board.credit_hold[HOST][2] = 1'b1;
+      else board.ready_percent[FABRIC] = 0;
+    end
+  endtask
+
+  // Reads held at the port past their timeout and drain
+  task automatic requests_held_at_port();
+    rma_tb_descriptor descriptor;
+    board.note("holding the reads of a 3 KB put at htx_ with one non-posted credit, 300 to 700 cycles apart");
+    set_timeout(1);
+    for (int port = 0; port < 2; port++) begin
+      board.latency_ns[port] = cycles_ns(8);
+      board.jitter_ns[port] = cycles_ns(4);
+    end
+    board.requests_held = '{1, 1};
+    board.credit_buffer[HOST][2] = 1;
+    board.credit_hold[HOST][2] = 1'b1;
+    descriptor = post_read(PUT, 0, 12 * 256);
+    release_one_by_one(descriptor);
+    board.credit_hold[HOST][2] = 1'b0;
+    wait_idle(20000.0, "put with reads held at the port");
+    board.credit_buffer[HOST][2] = 64;
+    check_counters("put with reads held at the port");
+
+    board.note("holding the reads of a 3 KB get at ftx_ with ftx_ready, 300 to 700 cycles apart");
+    board.ready_percent[FABRIC] = 0;
+    descriptor = post_read(GET, 1, 12 * 256);
+    release_one_by_one(descriptor);
+    board.ready_percent[FABRIC] = 100;
+    wait_idle(20000.0, "get with reads held at the port");
+    board.requests_held = '{0, 0};
+    board.jitter_ns = '{0.0, 0.0};
+    set_timeout(16);
+    check_counters("get with reads held at the port");
   endtask
 
   // Reset run
@@ -462,6 +640,197 @@
                          u_fabric.open, board.outstanding));
   endtask
 
+  // Cut a get's fabric completion with a half reset, some core cycles from the
+  // edge that takes its first beat, then start a put and a get
+  task automatic cut_fabric_completion(int split_bytes, int offset);
+    rma_tb_descriptor get;
+    int tag;
+    board.split_bytes[FABRIC] = split_bytes;
+    get = post_read(GET, 8, 256);
+    while (get.issued == 0) @(posedge core_clk);
+    tag = read_tag(get);
+    if (split_bytes < 256) u_fabric.defer_rest(tag, $realtime + cycles_ns(offset + 240));
+
+    // Find the half edge that takes the first beat
+    while (!(u_fabric.rx_valid && u_fabric.rx_sop && u_fabric.busy && u_fabric.sending.tag == tag))
+      @(posedge core_clk);
+    if (offset >= 0) begin
+      @(posedge half_clk);
+      repeat (offset) @(posedge core_clk);
+    end
+    #(period_ns * 0.3);
+    half_rst_n = 1'b0;
+    half_epoch++;
+    board.half_reset_fall();
+    core_cycles(20);
+    release_half_reset();
+
+    // Start new reads while the splits are due, some cycles apart so that one
+    // of them meets the moment the tag would come free
+    for (int i = 0; i < 4; i++) begin
+      void'(post_read(PUT, 0, 256));
+      core_cycles(30);
+    end
+    void'(post_read(GET, 9, 256));
+    wait_idle(20000.0, "reads after a cut fabric completion");
+    board.split_bytes[FABRIC] = 64;
+  endtask
+
+  task automatic cut_fabric_completions();
+    board.note("cutting fabric completions with half resets around their first beat");
+    set_timeout(16'h20);
+    board.latency_ns[HOST] = 300.0;
+    board.latency_ns[FABRIC] = cycles_ns(10);
+    board.ready_percent = '{100, 100};
+    for (int split = 64; split <= 256; split *= 2)
+      for (int offset = -1; offset <= 5; offset++) cut_fabric_completion(split, offset);
+    set_timeout(64);
+    board.latency_ns = '{300.0, 500.0};
+    board.ready_percent = '{90, 50};
+    check_counters("after the cut fabric completions");
+  endtask
+
+  // Pulse the core reset alone while fabric TLPs are offered, falling either
+  // just after a half edge or one core cycle later
+  task automatic core_reset_beside_frx(bit after_half_edge);
+    string when;
+    if (after_half_edge) when = "just after";
+    else when = "one core cycle after";
+    board.note($sformatf("core reset alone beside frx_ traffic, falling %s a half edge", when));
+    for (int i = 0; i < 8; i++)
+      offer_raw(FABRIC, make_header(KIND_MWR, 64, 1'b0, 0, 4'hF, 4'hF, 0, 0, 0, 64'h8000 + 256 * i), 64,
+                META_FRX_DROP, -1);
+    while (!u_fabric.rx_valid) @(posedge core_clk);
+    @(posedge half_clk);
+    if (!after_half_edge) @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b0;
+    board.core_reset_fall();
+    core_cycles(16);
+    release_core_reset();
+    core_cycles(100);
+  endtask
+
+  // Tag of an MRd offered at a transmit port, or -1
+  function automatic int offered_read(int port);
+    if (port == HOST && u_host.tx_valid && u_host.tx_sop && u_host.tx_hdr[7:0] == KIND_MRD)
+      return int'(u_host.tx_hdr[39:32]);
+    if (port == FABRIC && u_fabric.tx_valid && u_fabric.tx_sop && u_fabric.tx_hdr[7:0] == KIND_MRD)
+      return int'(u_fabric.tx_hdr[39:32]);
+    return -1;
+  endfunction
+
+  // Wait for the first read of each new descriptor, and fail where it takes
+  // a tag whose held MRd has not left or drained
+  task automatic wait_new_reads(rma_tb_descriptor held[2], int held_tag[2], rma_tb_descriptor fresh[2],
+                                inout realtime drain_end[2], output int tag[2]);
+    string names[2];
+    names = '{"htx_", "ftx_"};
+    tag = '{-1, -1};
+    for (int cycles = 0; cycles < 4000 && (tag[HOST] < 0 || tag[FABRIC] < 0); cycles++) begin
+      @(posedge core_clk);
+      for (int side = 0; side < 2; side++)
+        if (held[side].issued > 0 && drain_end[side] > $realtime + 2.0 * board.timeout_ns())
+          drain_end[side] = $realtime + 2.0 * board.timeout_ns();
+      for (int port = 0; port < 2; port++) begin
+        if (tag[port] >= 0 || fresh[port].issued == 0) continue;
+        tag[port] = read_tag(fresh[port]);
+        for (int side = 0; side < 2; side++)
+          if (tag[port] == held_tag[side] && $realtime < drain_end[side])
+            board.fail($sformatf("tag %0d reused on %s before the MRd held at %s across the core reset drained",
+                                 tag[port], names[port], names[side]));
+      end
+    end
+    if (tag[HOST] < 0 || tag[FABRIC] < 0) board.fail("the reads after the core reset did not leave");
+  endtask
+
+  // Hold a put's MRd at htx_ and a get's MRd at ftx_ across a core reset and
+  // past the reset quarantine. New reads posted before they leave must not
+  // take their tags, and the old completions are dropped.
+  task automatic reads_held_across_core_reset();
+    rma_tb_descriptor held[2];
+    rma_tb_descriptor fresh[2];
+    int held_tag[2];
+    int tag[2];
+    realtime drain_end[2];
+    realtime last_drain;
+    int split_bytes[2];
+    logic [31:0] value;
+    string names[2];
+    names = '{"htx_", "ftx_"};
+    board.note("holding a put's MRd at htx_ and a get's MRd at ftx_ across a core reset");
+    board.latency_ns = '{cycles_ns(10), cycles_ns(10)};
+    board.jitter_ns = '{0.0, 0.0};
+    board.ready_percent = '{0, 0};
+    split_bytes = board.split_bytes;
+    board.split_bytes = '{256, 256};
+    held[HOST] = post_read(PUT, 0, 256);
+    held[FABRIC] = post_read(GET, 8, 256);
+    for (int cycles = 0; cycles < 4000 && (offered_read(HOST) < 0 || offered_read(FABRIC) < 0); cycles++) begin
+      @(posedge core_clk);
+      #(period_ns * 0.5);
+    end
+
+    // Assign the tags one at a time. Verilator 5.046 gave both elements of
+    // an assignment pattern of these calls as 0.
+    held_tag[HOST] = offered_read(HOST);
+    held_tag[FABRIC] = offered_read(FABRIC);
+    board.note($sformatf("MRds held with tag %0d at htx_ and tag %0d at ftx_", held_tag[HOST], held_tag[FABRIC]));
+
+    // Expect tags 0 and 1, which a drain that ignores the held MRds frees first
+    if (held_tag[HOST] + held_tag[FABRIC] != 1 || held_tag[HOST] < 0 || held_tag[FABRIC] < 0)
+      board.fail("the held MRds did not take tags 0 and 1");
+
+    // Pulse the core reset and set up again
+    assert_core_reset();
+    foreach (held[port]) board.late_requests.push_back(held[port]);
+    core_cycles(16);
+    release_core_reset();
+    setup_all(1'b1);
+    enable_queues(16'hFFFF);
+    set_timeout(16);
+    drain_end = '{1.0e12, 1.0e12};
+
+    // Post new reads after the reset quarantine, before the held MRds leave
+    #(board.core_rise_time + cycles_ns(33500) - $realtime);
+    @(posedge core_clk);
+    #(period_ns * 0.5);
+    for (int port = 0; port < 2; port++)
+      if (offered_read(port) != held_tag[port])
+        board.fail($sformatf("the MRd held at %s was lost in the core reset", names[port]));
+    fresh[HOST] = post_read(PUT, 1, 256);
+    fresh[FABRIC] = post_read(GET, 9, 256);
+    #(board.core_rise_time + cycles_ns(34000) - $realtime);
+    @(posedge core_clk);
+    board.note("releasing the held MRds 34,000 cycles after the core reset");
+    board.ready_percent = '{100, 100};
+    wait_new_reads(held, held_tag, fresh, drain_end, tag);
+    wait_idle(20000.0, "reads after the held MRds");
+
+    // Count the two old completions
+    reg_read(REG_CPL_UNEXPECTED, value);
+    if (value != 2)
+      board.fail($sformatf("CPL_UNEXPECTED reads %0d after the MRds held across the core reset were answered, %s",
+                           value, "expected 2"));
+
+    // Start two more reads after the drain, which take the held tags again
+    if (held[HOST].issued == 0 || held[FABRIC].issued == 0) board.fail("the held MRds did not leave");
+    last_drain = (drain_end[HOST] > drain_end[FABRIC]) ? drain_end[HOST] : drain_end[FABRIC];
+    #(last_drain + 0.25 * board.timeout_ns() - $realtime);
+    @(posedge core_clk);
+    fresh[HOST] = post_read(PUT, 2, 256);
+    fresh[FABRIC] = post_read(GET, 10, 256);
+    wait_new_reads(held, held_tag, fresh, drain_end, tag);
+    for (int side = 0; side < 2; side++)
+      if (tag[HOST] != held_tag[side] && tag[FABRIC] != held_tag[side])
+        board.fail($sformatf("tag %0d of the MRd held at %s did not come back after its drain", held_tag[side],
+                             names[side]));
+    wait_idle(20000.0, "reads after the drain");
+    board.split_bytes = split_bytes;
+    set_timeout(64);
+    check_counters("after the MRds held across the core reset");
+  endtask
+
   task automatic run_resets();
     rma_tb_descriptor descriptor;
     int host_aborts;
@@ -511,6 +880,7 @@
     reg_expect(REG_CQ_BASE_LO + 16'h0050, board.cq_base[5][31:0], "CQ_BASE_LO(5) after the half reset");
     reg_expect(REG_STATUS, 32'h0, "STATUS after the half reset");
     check_counters("after the half reset");
+    cut_fabric_completions();
 
     // Fill every tag with puts and gets
     board.note("filling every tag with puts and gets");
@@ -530,11 +900,11 @@
     fork
       keep_reading(REG_ID, ID_VALUE, 1'b1);
     join_none
-    for (int cycles = 0; cycles < 10000 && board.outstanding < 60; cycles++) @(posedge core_clk);
+    for (int cycles = 0; cycles < 10000 && board.outstanding < board.tag_count - 4; cycles++) @(posedge core_clk);
     wait_open(1'b1, 20000);
     board.ready_percent = '{0, 0};
-    if (board.outstanding < 48) board.fail($sformatf("only %0d reads outstanding before the core reset",
-                                                     board.outstanding));
+    if (board.outstanding < board.tag_count * 3 / 4)
+      board.fail($sformatf("only %0d reads outstanding before the core reset", board.outstanding));
     assert_core_reset();
     core_cycles(4);
     descriptor = post_put(0, 2000, 3, 5, 1'b1);
@@ -560,6 +930,8 @@
     reg_expect(REG_CPL_TIMEOUT, 32'h100, "CPL_TIMEOUT after the core reset");
     reg_expect(REG_MSIX_CTRL, 32'h1, "MSIX_CTRL(0) after the core reset");
     reg_expect(REG_RING_STATE, 32'h1, "RING_STATE(0) after the core reset");
+    core_reset_beside_frx(1'b1);
+    core_reset_beside_frx(1'b0);
     setup_all(1'b1);
     enable_queues(16'hFFFF);
 
@@ -573,7 +945,7 @@
     random_wave(1, 5000, 10, 80000.0, "traffic after the core reset");
 
     // Every tag is free again
-    board.note("checking that all 64 tags come back");
+    board.note("checking that every tag comes back");
     board.credit_buffer[HOST] = '{64, 2048, 64};
     board.credit_buffer[FABRIC] = '{64, 2048, 64};
     board.ready_percent = '{100, 100};
@@ -581,9 +953,10 @@
     for (int i = 0; i < 3; i++) for (int q = 0; q < 8; q++) void'(post_put(q, 4096, 0, 0, 1'b0));
     ring_all();
     wait_idle(60000.0, "full load after the core reset");
-    if (board.max_outstanding < 64)
+    if (board.max_outstanding < board.tag_count)
       board.fail($sformatf("only %0d tags were in use at once after the core reset", board.max_outstanding));
     check_counters("after the core reset traffic");
+    reads_held_across_core_reset();
 
     // Reset both domains in mid-traffic
     board.note("resetting both domains in mid-traffic");
