@@ -33,11 +33,13 @@ First review
        ordered posted queue as the get data.
      - bench, ``registers`` run (a get with ``htx_pd_limit`` held below what one write needs)
    * - DR-2
-     - A 4 KB put from a source at offset 0x10 needs 17 reads and reaches about
-       196 Gb/s at 64 tags, short of 200 Gb/s.
+     - A 4 KB put from a source at offset 0x10 needs 17 reads and misses
+       200 Gb/s at 64 tags.
      - serious
-     - The target applies to a 256-byte aligned source, which is the case of the
-       256-byte payload bound. The unaligned figure is reported separately as
+     - Not met. The requirement names no source alignment. A put whose source
+       and destination differ in offset modulo 256 reaches 179.3 Gb/s, limited
+       by the put readout (see the specification, Throughput), and it is listed
+       as a miss. The aligned figure is ``put_gbps`` and the unaligned one
        ``put_unaligned_gbps``.
      - bench, ``workload`` run (the workload run, which prints both figures)
    * - DR-3
@@ -128,8 +130,11 @@ First review
        lost.
      - serious
      - Ready and valid outputs are gated by the reset of the logic behind them,
-       taken from flops of the port's own clock (see SR-3).
-     - bench, ``resets`` run (a transfer offered in the cycle the reset asserts and in the first cycle after it ends)
+       taken from flops of the port's own clock (see SR-3). The core clear
+       follows the core reset synchronizer by two core cycles, so that
+       ``frx_ready`` is 0 at every half edge from the clearing edge in both
+       phases of ``half_clk``.
+     - bench, ``resets`` run (a transfer offered in the cycle the reset asserts and in the first cycle after it ends; ``frx_ready`` checked at every half edge from the clearing edge, with two core-only resets, one in each phase)
    * - DR-14
      - A masked MSI-X vector lost the interrupt of a descriptor that retired
        while it was masked.
@@ -258,14 +263,23 @@ Second review
        and always by the drain time after a core reset. The message model showed
        that the end of the request must be taken from the received count, not
        from one completion's header, because the completions of one tag may be
-       reordered. An error completion counts as its whole Byte Count, and any
-       failure with bytes outstanding quarantines the tag.
+       reordered. Only a completion with a bad status counts as its whole
+       Byte Count. A poisoned, ``err`` or cut completion counts its own bytes,
+       because the rest of the request can still arrive. Any failure with
+       bytes outstanding quarantines the tag, and the drain does not run while
+       the tag's request still waits in the engine.
      - bench, ``errors`` run (a read whose first split alone comes late, under
        full load), and ``make model`` with ``make model-fault``. The two
        reordered cases that the model found (late splits after a timeout, the
        last one first, and an error completion ahead of an earlier split) are
        in the ``errors`` run, and each fails on a faulty RTL copy
-       (tests/faults/check_quarantine_faults.sh).
+       (tests/faults/check_quarantine_faults.sh). A poisoned or ``err`` first
+       split followed by the rest of its read, with a second read posted in
+       between, and reads whose requests wait at the port past their drain,
+       are in the ``errors`` run. Completions cut by a fabric port reset, and a
+       request held in the ``htx_`` output stage across a core reset, are in the
+       ``resets`` run. The controller models of the bench fail any tag issued
+       again while a completion of its last read is still due.
    * - SR-2
      - A fabric port reset could lose a put write that sat in the gearbox and
        never reached the pins, without failing its descriptor.

@@ -64,8 +64,9 @@ with 10 ps of hold uncertainty. An offset that the chip adds between the two
 pins is therefore not covered, and it comes straight off the margin of the
 crossing registers (2,980 pairs in run 017). You must deliver each rising edge
 of ``half_clk`` together with a rising edge of ``core_clk`` at the pins. Which
-core edge it is does not matter, because the core side learns the phase from
-a flop in the half domain. The block declares no generated clock, so you can
+core edge it is does not matter, because every crossing passes pointers and
+toggles that are written with or after their data and are timed at one core
+period. The block declares no generated clock, so you can
 declare ``half_clk`` as the divided PLL clock at chip level.
 
 In shift mode ``test_mode`` switches both root muxes to ``scan_clk``. What
@@ -115,13 +116,17 @@ of rma_engine, Resets).
    * - ``core_rst_n`` alone
      - Resets the engine and its registers. Reads in flight are abandoned and
        each tag is quarantined for 32,768 core cycles (30.8 us), so the
-       controllers' completion timeouts must be shorter. A TLP cut on ``htx_``
+       controllers' completion timeouts must be shorter. The core logic is
+       cleared at the fourth core edge after the first one that samples the
+       pin low, and both receive ports stop taking beats before that. A TLP
+       cut on ``htx_``
        or ``ftx_`` is closed with ``eop`` and ``abort``. AXI4-Lite accesses
        get ``SLVERR`` while the core is in reset.
    * - ``half_rst_n`` alone
      - Resets the AXI4-Lite logic and the fabric port registers. The core
-       treats the fabric port as down and fails its reads and cut puts with
-       status 6. A TLP cut on ``ftx_`` is closed with ``eop`` and ``abort``.
+       treats the fabric port as down and fails its reads, including a read
+       whose completion the reset cuts, and cut puts with status 6. ``htx_``
+       is not stopped. A TLP cut on ``ftx_`` is closed with ``eop`` and ``abort``.
    * - both
      - Resets everything, including the transmit output stages and the credit
        counts.

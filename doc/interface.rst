@@ -121,8 +121,8 @@ controllers must do the same on ``hrx_`` and ``frx_``. ``hrx_ready`` and
 Header
 ~~~~~~
 
-All four streams use one 128-bit header layout. Reserved fields are sent as 0 and
-ignored on receive.
+All four streams use one 128-bit header layout. Reserved fields, and the fields that a TLP's
+kind does not use, are sent as 0 and ignored on receive.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,8 @@ Rings and doorbells
 ~~~~~~~~~~~~~~~~~~~
 
 Each queue has a producer index, written by the doorbell (bits [3:0] of the written
-dword), and a consumer index kept by the engine. Both are 0 after a core reset. The
+dword), and a consumer index that the engine advances when it fetches a descriptor. Both
+are 0 after a core reset. A slot is free again once its completion entry is written. The
 queue holds the descriptors in slots ``consumer`` to ``producer - 1``, modulo 16, so at
 most 15 are pending. An enabled queue (``QUEUE_ENABLE``) with pending descriptors is
 served round-robin with the others, one descriptor at a time. A doorbell for a
@@ -323,7 +324,7 @@ where it crosses a 256-byte aligned destination address. Reads of one direction 
 issued in order, and their writes leave in the same order.
 
 Puts and gets share 64 tags. While the other direction has work waiting, one
-direction holds at most 56 of them.
+direction holds at most the tag count less 8 (56 of 64 tags).
 
 Descriptors of one queue are issued and retired in slot order. Their memory
 accesses are not ordered with each other: a get that reads what an earlier put of
@@ -381,14 +382,15 @@ queue's entry index. The index starts at 0 after a core reset and counts modulo 
    * - 5
      - scatter list error
    * - 6
-     - the fabric port was reset while the descriptor was in flight
+     - the fabric port was reset while the descriptor was in flight. A put in flight
+       at the reset can report 6 even when all its writes were taken.
 
 A descriptor reports the status of the first read that failed, in issue order.
 A failed read writes nothing. The other reads of the descriptor still write their
 data.
 
 When the descriptor's interrupt bit is set, the MSI-X message of the queue's vector
-follows the entry: one MWr of one dword with ``MSIX_DATA(q)`` to ``MSIX_ADDR(q)``. If
+follows the entry directly, before the next entry: one MWr of one dword with ``MSIX_DATA(q)`` to ``MSIX_ADDR(q)``. If
 the vector is masked, its pending bit is set instead, and the message is sent once
 when the vector is unmasked. The message and the entry leave through the same
 ordered posted queue as the get data.
@@ -507,8 +509,8 @@ gets ``SLVERR`` and has no effect. Address bits [1:0] are ignored.
      - 1
      - [0] mask
 
-The counters are 32 bits and stop at ``0xFFFFFFFF``. A write of any value clears a
-counter. An event in the same core cycle as the clear is counted after it, so the
+The counters are 32 bits and stop at ``0xFFFFFFFF``. A write with any byte strobe set
+clears the whole counter. An event in the same core cycle as the clear is counted after it, so the
 counter then reads 1.
 
 The AXI4-Lite port accepts one write and one read at a time. A write address and
@@ -527,18 +529,28 @@ can time out before its request is sent. The request is then still sent, and its
 completions are handled as late ones. The engine counts the
 timeout in eighths, so a read times out between 1 and 1.125 timeouts after its
 request. When it expires, the read fails with status 3 and is counted in
-``TIMEOUT``. A value of 0 in ``CPL_TIMEOUT`` acts as 1.
+``TIMEOUT``. A read that its last completion or a failure closes in the cycle of
+the expiry keeps its own status and is not counted. A value of 0 in ``CPL_TIMEOUT`` acts as 1.
 
 A tag whose read has failed while some of its bytes are still missing is
 quarantined, whatever the cause (timeout, error completion, fabric port reset).
 Completions for a quarantined tag are dropped and counted in ``CPL_UNEXPECTED``, but
-the engine still counts their bytes. An error completion counts as its whole byte
-count. The tag is freed when the count reaches the length of the read, or after
-twice the timeout (up to 2.125 timeouts), whichever is first. Because completions of
-one tag may arrive in any order, a single late completion frees the tag only when it
-is the last of the read to arrive. After a core reset every tag is quarantined for
-twice the reset value of the timeout, exactly 32,768 core cycles (30.8 us), so the
-controllers' own completion timeouts must be shorter than that.
+the engine still counts their bytes. A completion with a status other than
+successful counts as its whole byte count, because the completer sends nothing for
+the rest of the request after it. A poisoned completion, a completion marked with
+``err`` and a fabric completion that a fabric port reset cuts count only their own
+bytes, because the rest of the request can still arrive. A malformed completion
+counts nothing. The tag is freed when the count reaches the length of the read, or
+twice the timeout (up to 2.125 timeouts) after the read fails, whichever is first.
+The drain does not run while the request still waits in the engine, so it ends at
+least twice the timeout after the request leaves the pins. A tag whose read timed
+out is therefore free again at the earliest 3 to 3.25 timeouts after its request
+was taken, and the controllers' own completion timeouts must be shorter than twice
+the timeout. Because completions of one tag may arrive in any order, a single late
+completion frees the tag only when it is the last of the read to arrive. After a
+core reset every tag is quarantined for twice the reset value of the timeout,
+exactly 32,768 core cycles (30.8 us), counted for a request that still waits in an
+output stage from the cycle it leaves.
 
 A tag is reused only after its slot has been read out and every beat that it
 received has been written into the buffer.
@@ -554,6 +566,17 @@ port leaves reset 2 to 3 cycles of its clock after the pin rises.
 While the logic behind a port is in reset, the port accepts nothing: ``hrx_ready``,
 ``frx_ready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are 0.
 Every ready and valid output is driven from a register of its own port's clock.
+
+Call C the first core edge that samples ``core_rst_n`` low. ``hrx_ready`` is 0 from
+C+1 and ``frx_ready`` from the first ``half_clk`` edge after C+1. The core logic is
+cleared at C+4, so neither port takes a beat from the clearing edge on.
+
+While a reset passes its synchronizer, an output stage can still start a TLP. The
+last one starts at the fourth ``core_clk`` edge after ``core_rst_n`` falls on ``htx_``,
+and at the second ``half_clk`` edge after either pin falls on ``ftx_``, so its first
+beat can be taken up to 5 core cycles or 3 half cycles after the fall. A TLP of more
+than one beat that starts there is closed with ``eop`` and ``abort``. ``half_rst_n``
+alone does not stop ``htx_``.
 
 .. list-table::
    :header-rows: 1
@@ -572,7 +595,8 @@ Every ready and valid output is driven from a register of its own port's clock.
        response in progress is dropped, as AXI4-Lite allows under reset. The core
        treats the fabric port as down: it sends nothing to it, fails every fabric
        read in flight and quarantines its tag, and fails every put whose write was
-       cut or lost. Those descriptors retire with status 6 through the host side,
+       cut or lost. A fabric completion that the reset cuts fails its read with
+       status 6. Those descriptors retire with status 6 through the host side,
        whose configuration is kept. A TLP in the middle of ``ftx_`` is closed with
        ``eop`` and ``abort``. Receive parsers drop beats until the next ``sop``.
    * - both

@@ -68,8 +68,8 @@ alone runs at full rate, and the two share the buffer when both run.
      - core
      - Grants one of 64 tags per cycle from a free vector, keeps the tag context
        in a 64x64 two-port macro, and runs the completion timeout and the drain
-       of each tag. One direction holds at most 56 tags while the other has work
-       waiting.
+       of each tag. One direction holds at most the tag count less 8 (56 of 64
+       tags) while the other has work waiting.
    * - reassembly
      - ``rma_reasm``
      - core
@@ -131,7 +131,9 @@ in the buffer. Each cycle ends in a register.
 
 Because the place of a completion in its slot comes from its header, the
 completions of one tag can arrive in any order. Fabric completions join the same
-path after the gearbox, and host completions have priority there.
+path after the gearbox. While both ports have a beat waiting, they take turns beat
+by beat: the host port register is held, with ``hrx_ready`` at 0, for the cycle
+that a fabric beat enters, so a fabric beat waits at most one core cycle there.
 
 The per-tag state that this path reads and writes is kept in flip-flops.
 
@@ -141,8 +143,8 @@ The per-tag state that this path reads and writes is kept in flip-flops.
    * - Field
      - Use
    * - bytes received
-     - bytes of the request accounted for so far, with an error completion
-       counted as its whole Byte Count
+     - bytes of the request accounted for so far, with a completion of a bad
+       status counted as its whole Byte Count
    * - start offset
      - offset of the request's first byte in the slot, with the length giving
        the request end
@@ -197,8 +199,9 @@ Quarantine
 ~~~~~~~~~~
 
 A read fails on an error completion (a status other than successful, the
-poisoned bit or ``*_err``), on its timeout, or on a reset of the fabric port for
-a fabric read. When a read fails while some of its bytes are still unaccounted
+poisoned bit, ``*_err`` or a malformed completion), on its timeout, or on a reset
+of the fabric port for a fabric read, including a fabric completion that the reset
+cuts (status 6). When a read fails while some of its bytes are still unaccounted
 for, its tag is quarantined. Completions for a quarantined tag are dropped and
 counted, but their bytes are still added to the received count.
 
@@ -206,13 +209,24 @@ The quarantine ends at the first of these:
 
 * the received count reaches the request length, so no completion of the
   request can still arrive
-* the drain time passes, which is twice the completion timeout
+* the drain time passes, which is twice the completion timeout after the
+  failure
 
-An error completion counts as its whole Byte Count, because the completer sends
-nothing for the rest of the request after it. When the completions of a request
+The drain does not run while the tag's request still waits in its port's
+transmit unit or output stage (the read register and skid stage of ``rma_htx``,
+the request gearbox and output stage of ``rma_fport``), and starts again when the
+request leaves. A tag is therefore never freed by the drain before twice the
+timeout has passed since its request left the pins.
+
+A completion with a status other than successful counts as its whole Byte Count,
+because the completer sends nothing for the rest of the request after it. A
+poisoned completion and a completion marked with ``*_err`` carry successful
+status, and the completer still sends the rest of the request, so they count
+only the bytes that their header covers. So does a completion of successful
+status that a fabric port reset cuts. A malformed completion counts nothing. When the completions of a request
 arrive in address order, the count reaches the length on the completion whose
-payload covers the remaining Byte Count, or on the error completion. An earlier
-split never ends the quarantine.
+payload covers the remaining Byte Count, or on a completion with a bad status. An
+earlier split never ends the quarantine.
 
 A core reset clears the per-tag counts, so after it every tag is quarantined
 until the drain time has passed. The drain after a core reset runs on the reset
@@ -220,8 +234,9 @@ value of the timeout.
 
 The per-tag state is written from two places in one cycle, the rotation stage
 and the timer. They are merged field by field. A timeout in the cycle in which
-the count reaches the length still fails the slot, but does not quarantine the
-tag.
+the read closes, by its last bytes or by a failure, is ignored, so the read keeps
+its status and is not counted in ``TIMEOUT``. ``TIMEOUT`` counts in the cycle
+after a read is failed by its timeout.
 
 Memories
 --------
@@ -481,8 +496,10 @@ nearly coincident edges and leave a half-to-core path almost no time.
 between them always gets one core period, and its hold check has zero cycles.
 No generated clock is declared, because the divided clock enters on its own port.
 When you read a value from the other domain, your logic must tolerate seeing it
-one core cycle late. The core side learns the phase of ``half_clk`` from a toggle flop in
-the half domain.
+one core cycle late. No crossing depends on which core edge carries the ``half_clk``
+edge, because the crossings (the receive, request and put gearboxes and the AXI4-Lite
+handshake) pass pointers and toggles that are written with or after their data and
+are timed at one core period.
 
 Clock muxes
 ~~~~~~~~~~~
@@ -636,6 +653,13 @@ the port's clock where that logic is in the other domain, so that no port accept
 a transfer while the logic behind it is in reset. The receive parsers drop beats
 until the next ``sop`` after either reset.
 
+The core clear is taken two core cycles after the output of the core reset
+synchronizer (``rst_ahead``), through two more flops, because ``frx_ready`` can
+fall only at a ``half_clk`` edge. ``hrx_ready`` falls on ``rst_ahead`` and the fabric
+port samples ``rst_ahead`` in the half domain, so both ports stop taking beats
+before the core logic is cleared. The delay applies to assertion only, and release
+is as fast as before.
+
 The transmit output stages of ``htx_`` and ``ftx_`` and the credit counts of both
 ports are cleared only when both domains are in reset. The controllers keep
 counting their limits across a reset of one domain, so the engine keeps its
@@ -750,16 +774,30 @@ write, the in-order wait, the readout and the tag return.
      - 256
      - 628.2
      - 209
-   * - 4 KB put from a source at another offset (17 reads)
+   * - 4 KB put from a source at offset 0x10 to an aligned destination (17 reads, 32 writes)
      - 241
-     - 628.2
-     - 196
+     - 688
+     - 180
 
 The target of 200 Gb/s is met with a margin of 4% for a 4 KB put whose source is
 256-byte aligned. That margin is why tags are freed at readout and why the grant
-takes one cycle. A source at another offset needs 17 reads for 4 KB and reaches
-about 196 Gb/s, which the testbench reports separately (``put_unaligned_gbps``).
-The target scales with the tag count, and 48 to 64 tags are accepted.
+takes one cycle. The target scales with the tag count, and 48 to 64 tags are
+accepted.
+
+A put whose source and destination differ in offset modulo 256 misses the
+target. From a source at offset 0x10 a 4 KB put needs 17 reads, and 15 of them
+cross a 256-byte destination boundary, so they leave as two writes each (16 and
+240 bytes), 32 writes for 4 KB. The fabric port then takes 96 ``half_clk``
+cycles for 4 KB, because each one-beat write is followed by an empty half cycle,
+and the put release stalls behind its two-entry header queue at the same rate.
+That bounds the rate at 4,096 x 8 bits / (192 x 0.941 ns) = 181 Gb/s. Completed
+tags then wait for readout, and the loop grows from 628 to 688 ns. The
+testbench measures 179.3 Gb/s at 64 tags (``put_unaligned_gbps`` of the workload
+run, run 019), against 200, and 148.6 Gb/s at 48 tags, against 150. A source and
+destination at the same offset do not split their writes. In a trial on a copy
+of the RTL without the launch gap and with a header queue of four entries, the
+rate rose to 196.8 Gb/s, the tag bound of 64 x 241 bytes over 628 ns, which is
+still under 200 Gb/s. The unaligned case is therefore listed as a miss.
 
 The link itself carries about 230 Gb/s of 256-byte payload. Gen5 x8 gives
 256 Gb/s, and 128b/130b coding and 24 bytes of framing, header and LCRC per TLP
@@ -876,9 +914,11 @@ The tag, completion and in-order release protocol is model-checked with Murphi.
 There are two models in ``models/``, checked with rumur.
 
 * ``messages.m`` has the messages between the engine and its two ports: the tag
-  grant, the read request, split completions in any order across tags and within
-  a tag, error completions, timeouts, quarantine and drain, a fabric port reset,
-  a core reset, lost completions and completions on the wrong port. A message
+  grant, the read request, which can wait at its port for any time, split
+  completions in any order across tags and within a tag, poisoned and ``err``
+  completions that carry data, completions with a bad status, timeouts,
+  quarantine and drain, a fabric port reset that can cut a completion, a core
+  reset, lost completions and completions on the wrong port. A message
   that its state does not expect is an error, except the cases that the design
   drops and counts.
 * ``completion_pipeline.m`` has the completion path cycle by cycle: the five
@@ -887,8 +927,9 @@ There are two models in ``models/``, checked with rumur.
   write queue, which the model allows as the case where the queue never holds a
   beat for more than its own cycle.
 
-The message model checks ownership (a completion never lands in a tag it was
-not issued for), data (a slot released as a success holds only its own read's
+The message model checks that a tag is granted again only when no request or
+completion of its previous read is waiting or in flight, ownership (a completion
+never lands in a tag it was not issued for), data (a slot released as a success holds only its own read's
 bytes) and order (slots are released in issue order). The pipeline model checks
 ownership and data at the memory write, exact byte counts, and that a release
 never reads a beat before its write lands. Both check that no state is stuck and
@@ -915,14 +956,14 @@ of CI.
      - Time (s)
    * - ``messages.m``
      - 2 tags, 2 ports, reads of two 64-byte units
-     - 168,409
-     - 1,437,550
-     - 10
+     - 428,939
+     - 4,793,676
+     - 26
    * - ``completion_pipeline.m``
      - 2 tags, one port, reads of three beats
      - 125,461
      - 446,445
-     - 35 to 40
+     - 26
 
 .. list-table:: Seeded faults
    :header-rows: 1
@@ -930,9 +971,15 @@ of CI.
    * - Fault
      - Caught as
    * - quarantine ends on the first late completion
-     - completion taken by a tag it was not issued for
+     - tag issued while a completion of its last read can still arrive
    * - request end taken from one completion header
-     - completion taken by a tag it was not issued for
+     - tag issued while a completion of its last read can still arrive
+   * - poisoned completion counted to the end of the request
+     - unexpected completion beyond the request
+   * - completion cut by a fabric reset counted to the end of the request
+     - unexpected completion beyond the request
+   * - drain counted while the request waits at its port
+     - tag issued while a completion of its last read can still arrive
    * - decoder without the bypass
      - byte count differs from the completions
    * - release starts on the received count
@@ -982,15 +1029,20 @@ What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Time is not modelled. A timeout can fire at any point while a read is open, and
-a drain ends only once no completion of its tag is left, which assumes that the
-drain time exceeds the life of any completion. The message model has two tags and
-reads of two 64-byte units, with data as a mark per unit. It leaves out the
-56-tag cap, the release funnel, the markers and the notifier, and takes each
-reset once so that a later reset cannot hide a lost tag. The pipeline model has
-one port and one release direction, because the reads of both directions share
-one beat per cycle. Every read covers slot beats 1 to 3, so a split read has a
-one-beat and a two-beat completion. It leaves out resets, the context macro, the
-funnel shifter and the read data return, and it arbitrates the banks in the cycle
+a drain ends only once the tag's request has left its port and no completion of
+the tag is left, which assumes that the drain time exceeds the life of any
+completion. The message model has two tags and
+reads of two 64-byte units, with data as a mark per unit. A poisoned completion
+stands for both the poisoned bit and ``err``, and a request that a reset discards
+is treated as sent and lost. It leaves out status values (so status 6 against
+status 2 is not checked), the 56-tag cap, the release funnel, the markers and the
+notifier, and takes each reset once so that a later reset cannot hide a lost tag.
+
+The pipeline model has one port and one release direction, because the reads of
+both directions share one beat per cycle. Its only failed completion has a bad
+status. Every read covers slot beats 1 to 3, so a split read has a one-beat and
+a two-beat completion. It leaves out resets, the context macro, the funnel
+shifter and the read data return, and it arbitrates the banks in the cycle
 of the macro access.
 
 Tests from the models
@@ -1046,6 +1098,32 @@ Each counterexample becomes a testbench case.
      - Status 3 or 0 for that read. The next read on the tag carries only its own
        data.
      - test: to be named
+   * - poisoned or ``err`` completion ahead of the rest of its read
+     - A put of 256 bytes whose first 64-byte completion (Byte Count 256) is
+       poisoned, or marked with ``err``, and whose other three arrive 200 cycles
+       later, with a second put posted in between.
+     - Status 1 for the first put. Its tag is not reused before the other
+       three have arrived, and the second put writes its own data with status 0.
+     - bench, ``errors`` run
+   * - completion cut by a fabric port reset
+     - A get of 256 bytes answered in 64-, 128- or 256-byte completions, with
+       ``half_rst_n`` asserted from one cycle before to five cycles after the
+       first beat is taken, and the rest sent after the release.
+     - Status 6. The tag stays quarantined until the rest has arrived or the
+       drain has passed.
+     - bench, ``resets`` run
+   * - request held at its port past its timeout
+     - Reads whose requests wait for non-posted credit or ``ready`` for 300 to
+       700 cycles with ``CPL_TIMEOUT`` at 1.
+     - Status 3. No tag is issued again before its request has left and its
+       drain has passed, and no read gets another read's data.
+     - bench, ``errors`` run
+   * - request held in the ``htx_`` output stage across a core reset
+     - An MRd held by ``htx_ready`` at 0 across a core reset and for longer than
+       the drain after it, then sent and answered, with a new put posted.
+     - The old completion is dropped and counted. The new put writes its own
+       data with status 0.
+     - bench, ``resets`` run
 
 Verification plan
 -----------------
@@ -1061,7 +1139,11 @@ The bench has at most twelve runs, under 40 seconds together. The sustained run
 of 4 KB puts at 600 ns host latency, with each read returned as four 64-byte
 completions and the completions of neighbouring tags interleaved, prints
 ``FIGURE put_gbps`` and ``FIGURE tags``, and gives the activity for power. The
-unaligned figure ``put_unaligned_gbps`` is reported separately. Each reset is
+same run measures ``put_unaligned_gbps``, which is judged against the same
+target (see Throughput). The controller models fail a tag that is issued again
+while a completion of its last read is still due, and a fabric beat that waits at
+``frx_`` for more than 32 half cycles, the shortest timeout. ``TIMEOUT`` must rise
+by exactly the reads that fail with status 3. Each reset is
 tested alone in mid-traffic, together with an access in the first cycle after it
 ends. The cases of the design review and of the models above are bench cases,
 and the review table names the run that covers each one.
