@@ -134,7 +134,7 @@ First review
        follows the core reset synchronizer by two core cycles, so that
        ``frx_ready`` is 0 at every half edge from the clearing edge in both
        phases of ``half_clk``.
-     - bench, ``resets`` run (a transfer offered in the cycle the reset asserts and in the first cycle after it ends; ``frx_ready`` checked at every half edge from the clearing edge, with two core-only resets, one in each phase)
+     - bench, ``resets`` run (a transfer offered in the cycle the reset asserts and in the first cycle after it ends, and ``frx_ready`` checked at every half edge from the clearing edge, with two core-only resets, one in each phase)
    * - DR-14
      - A masked MSI-X vector lost the interrupt of a descriptor that retired
        while it was masked.

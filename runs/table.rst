@@ -201,3 +201,13 @@ is not yet repaired. Area is the standard cells without taps.
        peak 43.0 GB; the first ECO pass's route stopped twice with
        DRT-1231 on one SE pin
      - 18,200.4 (``base``, before the ECO)
+   * - :doc:`019 <019-repaired-rtl>`
+     - the repaired RTL (c9c99c3), variant ``base``: global route of the
+       first tree (then the tree tried three other ways and built again
+       as committed), detailed route started
+     - -30.3 (global route)
+     - -702 (global route, all clocks)
+     - -99.6 (global route, FF, 277 endpoints)
+     - 0 (29.14% of the resources)
+     - not routed
+     - 18,539.9 (after the tree)

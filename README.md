@@ -8,44 +8,54 @@ retires each descriptor in order, writes a completion entry and raises MSI-X. Th
 block is a flat strip with seven SRAM macros between the host-side controller
 (south) and the fabric-side controller (north).
 
-![Final GDS of run 017 (v20e3), drawn with the kit's layer colours](runs/017-final-gds-v20e3.png)
+![Final GDS of run 017 (v20e3), the layout of the RTL before the repairs of commit c9c99c3, drawn with the kit's layer colours](runs/017-final-gds-v20e3.png)
 
-The block passes sign-off on the layout of run 017 but is **not released**.
-The whole `signoff` run in modes `func` and `shift` at SS, TT and FF on
-`v20e3` (run 017: the routed block of run 014 after three passes of the
-scripted ECO, the last with the present ECO) gave **SIGNOFF PASS**, 28
-checks passed (49 minutes, `--record`): setup +0.7 ps at SS, hold +1.0
-ps at FF, no pin over the slew limit, register clock slew 48.8 ps at TT
-(limit 60), port registers within 29.6 ps of their mean (limit 47.1),
-static drop 2.28% (limit 3%), routing, DRC and LVS clean. On the same
-database the scan shift simulation passes on all 24 chains, the
-four-state simulation passes, and the hand-off views were written and
-read back (HANDOFF CHECK PASS). The own checks are open on one item:
-the clock tree's insertion delay, 503.1 ps at SS against 350 ps
-(`signoff/pending`). Release 1.0 waits for `make signoff` to end on a
-clean checkout: `v20e3`'s first two ECO passes ran earlier versions of
-the ECO, so the passes that `make signoff` runs give other cells and
-need their own sign-off (see Open).
+The block is **not signed off** and **not released**. Commit c9c99c3
+repaired six defects of the RTL that simulation found: a tag reused while
+completions of its last read were still due (after a poisoned or
+`err` completion, after a completion cut by a fabric reset, and while a
+read request waited at its port), a cut fabric completion failing with
+status 2 instead of 6, a `TIMEOUT` count for a read that ended with status
+0, fabric completions starved by full-rate host completions, and
+`frx_ready` taking a beat after the core logic was cleared. Each has a
+bench case that fails on the RTL before the repair. The repaired RTL
+passes the bench, coverage, mutant, design and lock checks of `signoff`
+(run 019). Its layout (run 019, variant `base` of `make signoff`) has
+reached detailed routing, with no overflow at global routing. The ECO passes, the whole `signoff` run and
+the own checks of that layout are still to run.
 
-The RTL is frozen at commit 9308882, with a die of 424.44 x 107.73 um and a core
-of 422.28 x 105.57 um (see the floorplan section of the specification). Two
-changes have followed the first freeze (2729918). Commit 73ef5e2 narrows the
-stored read tags to six bits, for sign-off's `rtl` check. Commit 9308882 widens
-`scan_in` and `scan_out` from 16 to 24 bits, because 16 chains could not hold
-the netlist's scan flops within 1,000 each (the floorplan check's open item
-`floorplan_chain_length`, 1,432 flops in runs 008 to 010). A later RTL change
-needs a reason from a report, a review or a failing test.
+The sign-off of run 017 (`v20e3`, SIGNOFF PASS with 28 checks) was on the
+RTL before the repairs (commit 75b7d49) and describes that RTL's layout
+only. The targets below name the run and commit of each figure, and the
+rows of runs 010 to 017 are of that earlier RTL.
+
+The RTL was first frozen at commit 2729918, with a die of 424.44 x 107.73 um
+and a core of 422.28 x 105.57 um (see the floorplan section of the
+specification). Three changes have followed, each with its reason:
+
+- commit 73ef5e2 narrows the stored read tags to six bits, for sign-off's
+  `rtl` check
+- commit 9308882 widens `scan_in` and `scan_out` from 16 to 24 bits,
+  because 16 chains could not hold the netlist's scan flops within 1,000
+  each (`floorplan_chain_length`, 1,432 flops in runs 008 to 010)
+- commit c9c99c3 repairs the six defects above, each shown by a failing
+  bench case
+
+A later RTL change needs a reason from a report, a review or a failing
+test. No ECO script or metal patch has left the build: `make signoff`
+runs the ECO (flow/eco.tcl and the scripts it sources) on the new layout
+as it did on the old one.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Result | Run, commit |
 |---|---|---|---|
-| put throughput, 4 KB, aligned source, 600 ns, 64 tags | at least 200 Gb/s | 210.1 Gb/s (`FIGURE put_gbps`) | bench `+test=workload`, 26b486c |
-| put throughput, source at offset 0x10 | reported only | 179.3 Gb/s | bench `+test=workload`, 26b486c |
-| completion header at the pins to its first beat in the buffer | at most 5 core cycles | 5 cycles | `make latency`, 73ef5e2 |
-| mutants caught | 85% of 30, 70% of 20 | 100% (30 of 30; 29 of 30 without the extra shift run, which a release does not count) and 100% (20 of 20) | `signoff --only mutants`, d3f9f3a |
-| RTL coverage, in CI | 90% of lines and branches | 99.8% and 99.6% | `signoff --only coverage`, d3f9f3a |
-| size | about 50,000 cells (estimate) | 106,267 instances synthesized, 127,063 standard cells in the final database (fill, taps and macros aside) | run 014 (`v20`) |
+| put throughput, 4 KB, aligned source, 600 ns, 64 tags | at least 200 Gb/s | 210.1 Gb/s (`FIGURE put_gbps`) | bench `+test=workload`, run 019, c9c99c3 |
+| put throughput, 4 KB, source at offset 0x10, 600 ns, 64 tags | at least 200 Gb/s | 179.3 Gb/s (`FIGURE put_unaligned_gbps`), **not met** (148.6 Gb/s at 48 tags against 150) | bench `+test=workload`, run 019, c9c99c3 |
+| completion header at the pins to its first beat in the buffer | at most 5 core cycles | 5 cycles | `make latency`, run 019, c9c99c3 |
+| mutants caught | 85% of 30, 70% of 20 | 100% (30 of 30; 29 of 30 without the extra shift run, which a release does not count) and 100% (20 of 20) | `signoff --only mutants`, run 019, c9c99c3 |
+| RTL coverage, in CI | 90% of lines and branches | 99.6% and 99.3% | `signoff --only coverage`, run 019, c9c99c3 |
+| size | about 50,000 cells (estimate) | 107,671 instances synthesized (run 019, c9c99c3), and 127,063 standard cells in the final database of run 014 (fill, taps and macros aside) | runs 014 and 019 |
 | utilization at the floorplan and aspect | 54%, 4:1 | 52.9%, 4.00 | `make check-physical`, run 010 (`v13`) |
 | SLVT share of cells | at most 25% | 14.02% in the final database | `make check-physical`, run 017 (`v20e3`), f55e26a |
 | scan chains of at most 1,000 flops, 24 chains | 1,000 | 911 on `core_clk` (22 chains of 894 to 911), 951 on `half_clk` (950 and 951); the shift simulation passes on all 24 chains of the placed netlist | `make check-floorplan`, `make scan-shift`, variant `s24` placed, e14d5e0 |
@@ -54,7 +64,7 @@ needs a reason from a report, a review or a failing test.
 | skew between the domains at crossing registers | at most 80 ps | -23.0 to 28.1 ps at SS over 2,980 pairs (own check, routed and extracted) | run 017 (`v20e3`), f55e26a |
 | setup after the tree, slow corner | 0 ps at sign-off | -0.9 ps on 6 endpoints (`core_clk`), +6.1 ps (`half_clk`), flow constraints, placement estimates (`v19`) | run 012, e0e63a6 |
 | hold after the tree | 0 ps at sign-off | -12.3 ps on 13 endpoints (`core_clk`, FF) after repair with 14,889 hold buffers (1,519.3 um2), placement estimates (`v19`) | run 012, e0e63a6 |
-| hold buffers and delay cells | under 10% of cell area | 9.46% (16,897 cells, 1,723.7 of 18,220.1 um2) | `make check-physical`, run 017 (`v20e3`), f55e26a |
+| hold buffers and delay cells | under 10% of cell area | 9.27% after the tree of run 019 (16,841 cells, 1,718.7 of 18,539.9 um2), before the ECO adds its hold buffers; run 017's 9.46% left out the ECO's buffers | own check (cell stage) on `base/4_cts.odb`, run 019, db877de |
 | global routing overflow | none | 0, 28.42% of the resources used (`v20`) | runs 012, 014 |
 | setup and hold with global-route parasitics | 0 ps at sign-off | after repair there: setup -5.9 ps (SS), hold -22.4 ps (FF) (`v20`); -12.9 and -18.5 ps (`v19`) | `make grt-timing`, runs 012 and 014 |
 | detailed routing | no violation | 0 after nine rounds, 93 minutes on 12 threads, peak 43.8 GB (aim: 40 GB) (`v20`); the ECO's route: 0 after four rounds, 63 minutes on 8 threads, peak 40.4 GB (`v20e2`), and 54 minutes, peak 40.8 GB (`v20e3`) | runs 014, 016, 017 |
@@ -62,46 +72,48 @@ needs a reason from a report, a review or a failing test.
 
 ## Status
 
-Closed: the full-size RTL (64 tags, seven macros) passes its five bench runs
-under `signoff`, with coverage and mutants above their bars, and coverage runs
-in CI. The protocol models pass with their seeded faults caught. Every macro
-stands upright with its pins facing its logic, and the router reaches all of
-them (DR-20). The whole `signoff` run of run 017 on the routed block
-(`v20e3`) gave SIGNOFF PASS with 28 checks passed: lock, placement, size,
-structure, design, grid, crossings, equiv, bench, coverage, lvs,
-electrical, parasitics, slack, corners, macros, power, gatesim
-(synthesized and final netlist), ir, drc, mutants, routing, rtl,
-exceptions, clocks, constrained, sdc and goals. Setup and hold are met in
-both modes at SS, TT and FF. The own checks on `v20e3` meet skew within
-each domain (78.9 ps on `core_clk`) and between the domains at crossing
-registers (-23.0 to 28.1 ps), hold by class (cross-domain, SRAM pins,
-scan and other paths, all 21,913 scan inputs timed in shift mode) in both
-modes at every corner, the hold-cell budget (9.46%) and the SLVT share
-(14.02%). Detailed routing converges in one session. On `v20e3`'s final
-netlist the scan shift simulation passes on all 24 chains (894 to 951
-flops, 21,913 scan flops) and the four-state simulation passes, and its
-hand-off views were written and read back (`make handoff`, `make
-handoff-check`: HANDOFF CHECK PASS, run 017). The own physical checks,
-the hand-off views and `make signoff` are written, each check with a
-fault target that has been seen to fail.
+Closed on the repaired RTL (commit c9c99c3, run 019): the full-size RTL
+(64 tags, seven macros) passes its five bench runs and the shift run under
+`signoff`, with coverage and mutants above their bars, and coverage runs in
+CI. The bench's controller models fail any tag issued again while a
+completion of its last read is still due. The protocol models pass with
+their seeded faults caught, the quarantine fault cases fail on their
+faulty RTL copies, and the completion latency is 5 cycles.
 
-Open, each with its figure in `signoff/pending` where a check measures it
-(run 017, `v20e3`, unless named):
+Closed on the layout of the RTL before the repairs (run 017, `v20e3`,
+commit f55e26a): the whole `signoff` run gave SIGNOFF PASS with 28 checks
+passed (lock, placement, size, structure, design, grid, crossings, equiv,
+bench, coverage, lvs, electrical, parasitics, slack, corners, macros,
+power, gatesim on the synthesized and final netlists, ir, drc, mutants,
+routing, rtl, exceptions, clocks, constrained, sdc and goals), with setup
+and hold met in both modes at SS, TT and FF. The own checks met skew,
+crossing skew, hold by class in both modes at every corner and the SLVT
+share, the scan shift and four-state simulations passed on its final
+netlist, and its hand-off views were written and read back. Every macro
+stands upright with its pins facing its logic, and the router reaches all
+of them (DR-20). These results show what the flow and the ECO reach, but
+they are not a sign-off of the repaired RTL.
 
-- Release 1.0 is not made. `make signoff` has not yet run to its end on
-  a clean checkout. Its lineage (run 018: a clean clone with an empty
-  build folder, continued from its saved stages across sessions) ran the
-  flow to the final stage with logs equal to run 014's line for line apart
-  from run times, and final figures equal to `v20f`'s. Its first ECO pass
-  showed a fault in the ECO's hold loop, now fixed (run 018), and then
-  left the ECO's own timing at -5.2 ps of setup and -0.2 ps of hold on
-  one endpoint each; its route stopped twice with DRT-1231 (no access
-  point on the SE pin of `u_reasm/u_get_release/output_entry[1].data[154]`),
-  which the ECO route's retry did not cure. The second and third passes, the whole
-  `signoff` run and the own checks are still to run there. The block that passed sign-off took three ECO passes of
-  which the first two ran earlier versions of the ECO (commits 944d180
-  and 4a7d9e5), so `make signoff`, which now runs the present ECO three
-  times, gives other cells, and its sign-off verdict is not known yet.
+Open, each with its figure in `signoff/pending` where a check measures it:
+
+- The repaired RTL is not signed off. Its layout (run 019) has reached
+  detailed routing, and `make signoff` continues from there with its three
+  ECO passes, the whole `signoff` run, the own checks, the simulations on
+  the final netlist and the hand-off views. Release 1.0 waits for that
+  run to end on a clean checkout.
+- A 4 KB put from a source at offset 0x10 reaches 179.3 Gb/s at 64 tags
+  against 200 (148.6 at 48 tags against 150). 15 of its 17 reads cross a
+  256-byte destination boundary and leave as two writes, and the put
+  readout then binds at about 181 Gb/s (specification, Throughput).
+- The hold-cell budget of run 017 (9.46%) left out the ECO's hold buffers
+  (`eco_hold_N`), which the check counts since commit db877de. On run
+  019's layout the rule counts 9.27% after the tree (16,841 cells). The
+  figure on its final database, after the ECO passes, is still to come.
+- The release lineage of run 018 (the RTL before the repairs) stopped in
+  its first ECO pass, whose route stopped twice with DRT-1231 on the SE
+  pin of `u_reasm/u_get_release/output_entry[1].data[154]`. The ECO
+  route's retry did not cure it, and its cause was not found. The same ECO
+  route runs on the new layout.
 - The clock tree misses its insertion limit: 503.1 ps at SS on `core_clk`
   (469.8 on `half_clk`, 528.4 on `scan_clk`) against 350 ps (run 017; 517.2
   ps in run 014); skew is within its limit (78.9 ps on `core_clk`).
@@ -112,9 +124,9 @@ Open, each with its figure in `signoff/pending` where a check measures it
   driven by leaf buffers of the gate copies 75 to 90 um away, across the
   back-to-back bank pair. It stands, with this cause in `signoff/pending`;
   the best of three designs (run 012), and the limit does not move.
-- Hold at FF has 1.0 ps of margin in shift mode and 2.9 ps in func mode
+- On run 017's layout, hold at FF had 1.0 ps of margin in shift mode and 2.9 ps in func mode
   (`scan_in[8]` to the scan input of `u_csr/g_vector[15].u_data0/value[2]`),
-  and setup at SS 0.7 ps (`u_reasm/u_get_release/read_pointer[1]` to
+  and setup at SS 0.7 ps, thin margins that the new layout must reach again (`u_reasm/u_get_release/read_pointer[1]` to
   `u_htx/head_data[39]`). The last hold window (`scan_in[0]` to
   `u_ring/u_mem/read_data[65]`, run 016) was opened by an SL buffer and
   one threshold-voltage step (run 017); its cause, the capture register's
