@@ -148,8 +148,13 @@ are left to the ECO's hold repair.
 
 The fifth tree equals the first (the same insertion, balance and repair
 figures to the tenth of a picosecond), so the global route of the first
-was kept by its stage key, and the detailed route started from it.
+was kept by its stage key, and the detailed route started from it. It
+ended with no violation after eight rounds (51,507, 8,117, 6,346, 234, 24,
+2, 2 and 0), in 1 h 31 min 50 s on 12 threads with a peak of 44.4 GB, over
+the 40 GB aim and near the machine's 47 GB. The final stage wrote
+``base/6_final.gds`` (runs/019-final-gds-base.png, drawn by ``make
+picture-gds``).
 
-Not run in this record: the detailed route's result, the final stage,
-the ECO passes, the whole ``signoff`` run, the own checks on the routed
+Not run or not read in this record: the final stage's timing figures, the
+ECO passes, the whole ``signoff`` run, the own checks on the routed
 block, the simulations on its netlist and the hand-off views.

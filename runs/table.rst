@@ -204,10 +204,10 @@ is not yet repaired. Area is the standard cells without taps.
    * - :doc:`019 <019-repaired-rtl>`
      - the repaired RTL (c9c99c3), variant ``base``: global route of the
        first tree (then the tree tried three other ways and built again
-       as committed), detailed route started
+       as committed), detailed route and final stage
      - -30.3 (global route)
      - -702 (global route, all clocks)
      - -99.6 (global route, FF, 277 endpoints)
      - 0 (29.14% of the resources)
-     - not routed
+     - 0 after eight rounds, 91.8 minutes on 12 threads, peak 44.4 GB
      - 18,539.9 (after the tree)

@@ -21,7 +21,9 @@ status 2 instead of 6, a `TIMEOUT` count for a read that ended with status
 bench case that fails on the RTL before the repair. The repaired RTL
 passes the bench, coverage, mutant, design and lock checks of `signoff`
 (run 019). Its layout (run 019, variant `base` of `make signoff`) has
-reached detailed routing, with no overflow at global routing. The ECO passes, the whole `signoff` run and
+reached the final stage before the ECO: no overflow at global routing, and the
+detailed route ended with no violation after eight rounds (91.8 minutes on 12
+threads, peak 44.4 GB). The ECO passes, the whole `signoff` run and
 the own checks of that layout are still to run.
 
 The sign-off of run 017 (`v20e3`, SIGNOFF PASS with 28 checks) was on the
@@ -97,7 +99,8 @@ they are not a sign-off of the repaired RTL.
 Open, each with its figure in `signoff/pending` where a check measures it:
 
 - The repaired RTL is not signed off. Its layout (run 019) has reached
-  detailed routing, and `make signoff` continues from there with its three
+  the final stage before the ECO (`base/6_final.odb`, picture
+  runs/019-final-gds-base.png), and `make signoff` continues from there with its three
   ECO passes, the whole `signoff` run, the own checks, the simulations on
   the final netlist and the hand-off views. Release 1.0 waits for that
   run to end on a clean checkout.
