@@ -372,8 +372,19 @@ package rma_tb_board_pkg;
       return 1'b0;
     endfunction
 
+    // Tell whether a request has waited at its port since before the last core reset
+    function bit waited_across_reset(int direction, longint unsigned address, int length);
+      foreach (late_requests[i]) begin
+        if (late_requests[i].direction == direction && late_requests[i].posted_time < core_fall_time &&
+            late_requests[i].read_source[late_requests[i].issued] == address &&
+            late_requests[i].read_length[late_requests[i].issued] == length)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     // Check that a tag may be issued
-    function void check_tag(int port, int tag);
+    function void check_tag(int port, int tag, bit waited);
       read_t read;
       if (tag >= tag_count) begin
         fail($sformatf("read on port %0d uses tag %0d, beyond the %0d tags", port, tag, tag_count));
@@ -386,7 +397,9 @@ package rma_tb_board_pkg;
         fail($sformatf("tag %0d issued again on port %0d %0.1f ns after its read on port %0d, with %0d completions due",
                        tag, port, $realtime - owed_request[serial], owed_port[serial], owed[serial]));
       end
-      if ($realtime < core_quarantine_end)
+
+      // A request taken before a core reset may leave during the quarantine
+      if ($realtime < core_quarantine_end && !waited)
         fail($sformatf("tag %0d issued %0.1f ns before the reset quarantine ends", tag,
                        core_quarantine_end - $realtime));
       read = reads[tag];
@@ -445,7 +458,7 @@ package rma_tb_board_pkg;
       reads_issued[port]++;
       serial = next_serial;
       next_serial++;
-      check_tag(port, tag);
+      check_tag(port, tag, waited_across_reset(direction, address, length));
       if (tag >= tag_count) return FATE_NORMAL;
       tags_seen[tag] = 1'b1;
 

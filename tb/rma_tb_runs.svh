@@ -831,6 +831,154 @@
     check_counters("after the MRds held across the core reset");
   endtask
 
+  // Hold a put's MRd at htx_ and a get's MRd at ftx_ across a core reset and
+  // let them leave shortly before the reset drain ends, with their answers due
+  // after it. Their tags must not be reused while an answer is due, and the
+  // 16 KB transfers posted meanwhile must retire with status 0 and write their
+  // own data.
+  task automatic reads_released_before_drain_end();
+    rma_tb_descriptor held[2];
+    rma_tb_descriptor fresh[2];
+    rma_tb_descriptor probe[2];
+    int held_tag[2];
+    int held_serial[2];
+    int seen_serial[2];
+    int tag[2];
+    int margin;
+    int wrong;
+    int split_bytes[2];
+    realtime left_time[2];
+    realtime drain_end[2];
+    realtime settle_end;
+    read_t read;
+    string names[2];
+    string kinds[2];
+    names = '{"htx_", "ftx_"};
+    kinds = '{"put", "get"};
+
+    // Hold a 256-byte read at each transmit port
+    board.note("holding a put's MRd at htx_ and a get's MRd at ftx_ across a core reset, until the drain nearly ends");
+    for (int port = 0; port < 2; port++) board.latency_ns[port] = cycles_ns(10);
+    board.jitter_ns = '{0.0, 0.0};
+    board.ready_percent = '{0, 0};
+    split_bytes = board.split_bytes;
+    board.split_bytes = '{256, 256};
+    held[HOST] = post_read(PUT, 0, 256);
+    held[FABRIC] = post_read(GET, 8, 256);
+    for (int cycles = 0; cycles < 4000 && (offered_read(HOST) < 0 || offered_read(FABRIC) < 0); cycles++) begin
+      @(posedge core_clk);
+      #(period_ns * 0.5);
+    end
+    held_tag[HOST] = offered_read(HOST);
+    held_tag[FABRIC] = offered_read(FABRIC);
+    if (held_tag[HOST] < 0 || held_tag[FABRIC] < 0) begin
+      board.fail("the MRds to hold did not reach htx_ and ftx_");
+      return;
+    end
+    board.note($sformatf("MRds held with tag %0d at htx_ and tag %0d at ftx_", held_tag[HOST], held_tag[FABRIC]));
+    foreach (held_tag[side]) seen_serial[side] = board.reads[held_tag[side]].serial;
+
+    // Pulse the core reset
+    assert_core_reset();
+    foreach (held[port]) board.late_requests.push_back(held[port]);
+    core_cycles($urandom_range(8, 29));
+    release_core_reset();
+
+    // Set up again and post 16 KB on each side, answered 2,500 to 3,000 cycles late
+    setup_all(1'b1);
+    enable_queues(16'hFFFF);
+    set_timeout(16'h40);
+
+    // Set each element alone, as an assignment pattern of these calls gives 0 in Verilator 5.046
+    for (int port = 0; port < 2; port++) begin
+      board.latency_ns[port] = cycles_ns(2500);
+      board.jitter_ns[port] = cycles_ns(500);
+    end
+    fresh[HOST] = post_read(PUT, 1, 16384);
+    fresh[FABRIC] = post_read(GET, 9, 16384);
+
+    // Release the held MRds before the drain ends. The logic leaves reset two
+    // edges after the pin, and the drain counts from there.
+    settle_end = board.core_rise_time + cycles_ns(32768 + 2);
+    margin = $urandom_range(300, 2000);
+    #(settle_end - cycles_ns(margin) - $realtime);
+    @(posedge core_clk);
+    #(period_ns * 0.5);
+    for (int port = 0; port < 2; port++)
+      if (offered_read(port) != held_tag[port])
+        board.fail($sformatf("the MRd held at %s was lost in the core reset", names[port]));
+    board.note($sformatf("releasing the held MRds %0d cycles before the reset drain ends", margin));
+    board.ready_percent = '{100, 100};
+
+    // Watch every MRd that takes a held tag until the new transfers retire
+    held_serial = '{-1, -1};
+    left_time = '{0.0, 0.0};
+    for (int cycles = 0; cycles < 30000; cycles++) begin
+      if (board.posted[fresh[HOST].queue].size() == 0 && board.posted[fresh[FABRIC].queue].size() == 0) break;
+      @(posedge core_clk);
+      for (int side = 0; side < 2; side++) begin
+        read = board.reads[held_tag[side]];
+        if (!read.valid || read.serial == seen_serial[side]) continue;
+        seen_serial[side] = read.serial;
+
+        // Note the held MRd as it leaves
+        if (held_serial[side] < 0 && read.descriptor < 0) begin
+          held_serial[side] = read.serial;
+          left_time[side] = read.issued;
+          continue;
+        end
+
+        // Fail a new MRd that takes the tag while the held one waits or its answer is due
+        if (held_serial[side] < 0)
+          board.fail($sformatf("tag %0d reused on %s while the MRd held at %s with that tag still waits",
+                               held_tag[side], names[read.port], names[side]));
+        else if (board.owed.exists(held_serial[side]) && read.issued < left_time[side] + 2.0 * board.timeout_ns())
+          board.fail($sformatf("tag %0d reused on %s %0d cycles after the MRd held at %s left, with its answer due",
+                               held_tag[side], names[read.port], int'((read.issued - left_time[side]) / period_ns),
+                               names[side]));
+      end
+    end
+    for (int side = 0; side < 2; side++)
+      if (held_serial[side] < 0) board.fail($sformatf("the MRd held at %s did not leave", names[side]));
+    if (board.posted[fresh[HOST].queue].size() > 0 || board.posted[fresh[FABRIC].queue].size() > 0)
+      board.fail("the 16 KB transfers after the core reset did not retire");
+    wait_idle(20000.0, "16 KB transfers after the core reset");
+    board.note("16 KB put and get after the core reset retired");
+
+    // Compare each new transfer with its source
+    for (int port = 0; port < 2; port++) begin
+      wrong = 0;
+      foreach (fresh[port].read_length[i])
+        for (int b = 0; b < fresh[port].read_length[i]; b++)
+          if (board.read_byte(port == HOST ? FABRIC : HOST, fresh[port].read_destination[i] + longint'(b)) !=
+              board.read_byte(port, fresh[port].read_source[i] + longint'(b)))
+            wrong++;
+      if (wrong > 0)
+        board.fail($sformatf("the 16 KB %s after the core reset wrote %0d bytes that are not its own", kinds[port],
+                             wrong));
+    end
+
+    // Expect both held tags back once their drains are over
+    for (int port = 0; port < 2; port++) board.latency_ns[port] = cycles_ns(10);
+    board.jitter_ns = '{0.0, 0.0};
+    if ($realtime < settle_end + 2.125 * board.timeout_ns() + cycles_ns(64))
+      #(settle_end + 2.125 * board.timeout_ns() + cycles_ns(64) - $realtime);
+    @(posedge core_clk);
+    board.note("posting a put and a get after the drains of the held tags");
+    probe[HOST] = post_read(PUT, 2, 256);
+    probe[FABRIC] = post_read(GET, 10, 256);
+    foreach (drain_end[side]) drain_end[side] = left_time[side] + 2.0 * board.timeout_ns();
+    wait_new_reads(held, held_tag, probe, drain_end, tag);
+    for (int side = 0; side < 2; side++)
+      if (tag[HOST] != held_tag[side] && tag[FABRIC] != held_tag[side])
+        board.fail($sformatf("tag %0d of the MRd held at %s did not come back after its drain", held_tag[side],
+                             names[side]));
+    wait_idle(20000.0, "reads after the drain");
+    board.split_bytes = split_bytes;
+    set_timeout(64);
+    check_counters("after the MRds released just before the reset drain ended");
+  endtask
+
   task automatic run_resets();
     rma_tb_descriptor descriptor;
     int host_aborts;
@@ -957,6 +1105,7 @@
       board.fail($sformatf("only %0d tags were in use at once after the core reset", board.max_outstanding));
     check_counters("after the core reset traffic");
     reads_held_across_core_reset();
+    reads_released_before_drain_end();
 
     // Reset both domains in mid-traffic
     board.note("resetting both domains in mid-traffic");
