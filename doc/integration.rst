@@ -116,7 +116,9 @@ of rma_engine, Resets).
    * - ``core_rst_n`` alone
      - Resets the engine and its registers. Reads in flight are abandoned and
        each tag is quarantined for 32,768 core cycles (30.8 us), so the
-       controllers' completion timeouts must be shorter. The core logic is
+       controllers' completion timeouts must be shorter. A tag whose MRd
+       still waits at ``htx_`` or ``ftx_`` during that time stays
+       quarantined until at least twice the timeout after the MRd leaves. The core logic is
        cleared at the fourth core edge after the first one that samples the
        pin low, and both receive ports stop taking beats before that. A TLP
        cut on ``htx_``

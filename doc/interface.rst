@@ -549,8 +549,11 @@ was taken, and the controllers' own completion timeouts must be shorter than twi
 the timeout. Because completions of one tag may arrive in any order, a single late
 completion frees the tag only when it is the last of the read to arrive. After a
 core reset every tag is quarantined for twice the reset value of the timeout,
-exactly 32,768 core cycles (30.8 us), counted for a request that still waits in an
-output stage from the cycle it leaves.
+exactly 32,768 core cycles (30.8 us). A tag whose request still waits in an output
+stage at any time in those cycles stays quarantined after them. Its drain of twice
+the present timeout (up to 2.125 timeouts) then starts at the end of the 32,768
+cycles or when the request leaves, whichever is later, so the tag is free at the
+earliest twice the timeout after its request leaves the pins.
 
 A tag is reused only after its slot has been read out and every beat that it
 received has been written into the buffer.

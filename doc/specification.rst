@@ -230,7 +230,11 @@ earlier split never ends the quarantine.
 
 A core reset clears the per-tag counts, so after it every tag is quarantined
 until the drain time has passed. The drain after a core reset runs on the reset
-value of the timeout.
+value of the timeout. A tag whose request waits in a transmit unit or output stage
+at any time in that drain is not freed when it ends. The tag keeps draining on the
+present timeout from the end of the reset drain, restarting while its request
+waits, so it is freed twice the timeout (up to 2.125 timeouts) after the later of
+the end of the reset drain and the cycle its request leaves.
 
 The per-tag state is written from two places in one cycle, the rotation stage
 and the timer. They are merged field by field. A timeout in the cycle in which

@@ -391,6 +391,7 @@ module rma_tag #(
             reg       released_bit;
             reg       fabric_bit;
             reg       expired_bit;
+            reg       waited_bit;
             reg [4:0] age;
 
             wire grant_hit   = grant_now & (free_tag == tag);
@@ -404,13 +405,16 @@ module rma_tag #(
             wire fabric_hit  = fabric_drop & fabric_bit & running_bit & ~draining_bit;
             wire report_hit  = report_now & (report_tag == tag);
             wire expire_hit  = age_tick & running_bit & ~draining_bit & (age == AGE_TIMEOUT);
-            wire drain_hit   = draining_bit & ((age_tick & (age == AGE_DRAIN)) | settle_done);
+            wire drain_hit   = draining_bit & ((age_tick & (age == AGE_DRAIN)) | (settle_done & ~waited_bit));
             wire wait_hit    = draining_bit & held[tag];
             wire free_hit    = busy_bit & ~running_bit & (released_bit | release_hit);
 
             // Tags leave reset quarantined until the reset drain ends. The
             // drain restarts while the request has not left the pins, as its
-            // completions can only follow it.
+            // completions can only follow it. A tag whose request waited at
+            // a port after the reset is not freed by the end of the reset
+            // drain: its own drain runs from there, so it ends at least
+            // twice the timeout after the request left.
             always @(posedge clk) begin
                 if (rst) begin
                     busy_bit <= 1'b1;
@@ -419,6 +423,7 @@ module rma_tag #(
                     released_bit <= 1'b1;
                     fabric_bit <= 1'b0;
                     expired_bit <= 1'b0;
+                    waited_bit <= 1'b0;
                     age <= 5'd0;
                 end else if (grant_hit) begin
                     busy_bit <= 1'b1;
@@ -427,12 +432,16 @@ module rma_tag #(
                     released_bit <= 1'b0;
                     fabric_bit <= grant_get_now;
                     expired_bit <= 1'b0;
+                    waited_bit <= 1'b0;
                 end else begin
                     if (free_hit)
                         busy_bit <= 1'b0;
 
                     if (release_hit)
                         released_bit <= 1'b1;
+
+                    if (wait_hit)
+                        waited_bit <= 1'b1;
 
                     if (issue_hit) begin
                         running_bit <= 1'b1;

@@ -628,11 +628,14 @@
   endtask
 
   // Wait for a moment with TLPs open on both transmit ports
+  // Ask for three beats still to go, because the monitors count a beat after
+  // its edge and one more can be taken before ready falls. With two, the
+  // beat held at the reset can be the last one, which is not aborted.
   task automatic wait_open(bit both, int limit);
     int cycles;
     cycles = 0;
-    while (!(u_host.open && u_host.expected_beats - u_host.beat_count >= 2 &&
-             (!both || (u_fabric.open && u_fabric.expected_beats - u_fabric.beat_count >= 2))) && cycles < limit) begin
+    while (!(u_host.open && u_host.expected_beats - u_host.beat_count >= 3 &&
+             (!both || (u_fabric.open && u_fabric.expected_beats - u_fabric.beat_count >= 3))) && cycles < limit) begin
       @(posedge core_clk);
       cycles++;
     end
@@ -759,7 +762,8 @@
     string names[2];
     names = '{"htx_", "ftx_"};
     board.note("holding a put's MRd at htx_ and a get's MRd at ftx_ across a core reset");
-    board.latency_ns = '{cycles_ns(10), cycles_ns(10)};
+    board.latency_ns[HOST] = cycles_ns(10);
+    board.latency_ns[FABRIC] = cycles_ns(10);
     board.jitter_ns = '{0.0, 0.0};
     board.ready_percent = '{0, 0};
     split_bytes = board.split_bytes;
@@ -1001,7 +1005,7 @@
     ring_all();
     wait_quarantine();
     core_cycles(1500);
-    while (!(u_fabric.open && u_fabric.expected_beats - u_fabric.beat_count >= 2)) @(posedge core_clk);
+    while (!(u_fabric.open && u_fabric.expected_beats - u_fabric.beat_count >= 3)) @(posedge core_clk);
 
     // Reset the half domain in the middle of a put write
     reader_running = 1'b1;
