@@ -260,7 +260,9 @@ Second review
      - serious
      - A quarantined tag is freed early only by the completion that ends its
        request, otherwise after the drain time (twice the completion timeout),
-       and always by the drain time after a core reset. The message model showed
+       and always by the drain time after a core reset, or, for a tag whose
+       request waited at its port after the reset, by its own drain from the
+       later of the end of that time and the request leaving. The message model showed
        that the end of the request must be taken from the received count, not
        from one completion's header, because the completions of one tag may be
        reordered. Only a completion with a bad status counts as its whole
@@ -276,9 +278,10 @@ Second review
        (tests/faults/check_quarantine_faults.sh). A poisoned or ``err`` first
        split followed by the rest of its read, with a second read posted in
        between, and reads whose requests wait at the port past their drain,
-       are in the ``errors`` run. Completions cut by a fabric port reset, and a
-       request held in the ``htx_`` output stage across a core reset, are in the
-       ``resets`` run. The controller models of the bench fail any tag issued
+       are in the ``errors`` run. Completions cut by a fabric port reset, and
+       requests held in the ``htx_`` and ``ftx_`` output stages across a core
+       reset, leaving after the reset drain or shortly before it ends, are in
+       the ``resets`` run. The controller models of the bench fail any tag issued
        again while a completion of its last read is still due.
    * - SR-2
      - A fabric port reset could lose a put write that sat in the gearbox and
