@@ -211,3 +211,13 @@ is not yet repaired. Area is the standard cells without taps.
      - 0 (29.14% of the resources)
      - 0 after eight rounds, 91.8 minutes on 12 threads, peak 44.4 GB
      - 18,539.9 (after the tree)
+   * - :doc:`020 <020-reset-drain-tags>`
+     - the RTL of 5c360a2 (tags held across the reset drain), variant
+       ``base``: detailed route and final stage; first ECO pass
+       (``base-eco1``) to its edits, route not ended
+     - -93.9 (routed, extracted, before the ECO); -67.6 at global route
+     - -34,153 (global route, all clocks)
+     - -82.4 (routed, FF, 579 endpoints)
+     - 0 (28.61% of the resources)
+     - 0 after eight rounds, 104.4 minutes on 12 threads, peak 44.3 GB
+     - 18,572.6 (routed, before the ECO)

@@ -17,14 +17,18 @@ completions of its last read were still due (after a poisoned or
 read request waited at its port), a cut fabric completion failing with
 status 2 instead of 6, a `TIMEOUT` count for a read that ended with status
 0, fabric completions starved by full-rate host completions, and
-`frx_ready` taking a beat after the core logic was cleared. Each has a
-bench case that fails on the RTL before the repair. The repaired RTL
+`frx_ready` taking a beat after the core logic was cleared. Commit 5c360a2
+repaired one more case of the first: a tag whose read request waited at its
+port across a core reset and left shortly before the reset drain ended was
+freed at the end of that drain, while its answer was still due. Each has a
+bench case that fails on the RTL before its repair. The repaired RTL
 passes the bench, coverage, mutant, design and lock checks of `signoff`
-(run 019). Its layout (run 019, variant `base` of `make signoff`) has
-reached the final stage before the ECO: no overflow at global routing, and the
-detailed route ended with no violation after eight rounds (91.8 minutes on 12
-threads, peak 44.4 GB). The ECO passes, the whole `signoff` run and
-the own checks of that layout are still to run.
+(run 020). Its layout (run 020, variant `base` of `make signoff`) routes
+with no overflow and no detailed-route violation, but misses setup by
+93.9 ps at SS over 1,627 endpoints after routing, far more than the layouts
+before it (run 019, of c9c99c3, read -30.3 ps over 119 endpoints at global
+routing). The ECO passes, the whole `signoff` run and the own checks of a
+layout of the repaired RTL are still to run to their end.
 
 The sign-off of run 017 (`v20e3`, SIGNOFF PASS with 28 checks) was on the
 RTL before the repairs (commit 75b7d49) and describes that RTL's layout
@@ -40,8 +44,8 @@ specification). Three changes have followed, each with its reason:
 - commit 9308882 widens `scan_in` and `scan_out` from 16 to 24 bits,
   because 16 chains could not hold the netlist's scan flops within 1,000
   each (`floorplan_chain_length`, 1,432 flops in runs 008 to 010)
-- commit c9c99c3 repairs the six defects above, each shown by a failing
-  bench case
+- commits c9c99c3 and 5c360a2 repair the seven defects above, each shown
+  by a failing bench case
 
 A later RTL change needs a reason from a report, a review or a failing
 test. No ECO script or metal patch has left the build: `make signoff`
@@ -52,12 +56,12 @@ as it did on the old one.
 
 | Target (the specification's) | Limit | Result | Run, commit |
 |---|---|---|---|
-| put throughput, 4 KB, aligned source, 600 ns, 64 tags | at least 200 Gb/s | 210.1 Gb/s (`FIGURE put_gbps`) | bench `+test=workload`, run 019, c9c99c3 |
-| put throughput, 4 KB, source at offset 0x10, 600 ns, 64 tags | at least 200 Gb/s | 179.3 Gb/s (`FIGURE put_unaligned_gbps`), **not met** (148.6 Gb/s at 48 tags against 150) | bench `+test=workload`, run 019, c9c99c3 |
-| completion header at the pins to its first beat in the buffer | at most 5 core cycles | 5 cycles | `make latency`, run 019, c9c99c3 |
-| mutants caught | 85% of 30, 70% of 20 | 100% (30 of 30; 29 of 30 without the extra shift run, which a release does not count) and 100% (20 of 20) | `signoff --only mutants`, run 019, c9c99c3 |
-| RTL coverage, in CI | 90% of lines and branches | 99.6% and 99.3% | `signoff --only coverage`, run 019, c9c99c3 |
-| size | about 50,000 cells (estimate) | 107,671 instances synthesized (run 019, c9c99c3), and 127,063 standard cells in the final database of run 014 (fill, taps and macros aside) | runs 014 and 019 |
+| put throughput, 4 KB, aligned source, 600 ns, 64 tags | at least 200 Gb/s | 210.1 Gb/s (`FIGURE put_gbps`) | bench `+test=workload`, run 020, 5c360a2 |
+| put throughput, 4 KB, source at offset 0x10, 600 ns, 64 tags | at least 200 Gb/s | 179.3 Gb/s (`FIGURE put_unaligned_gbps`), **not met** (148.6 Gb/s at 48 tags against 150, run 019) | bench `+test=workload`, run 020, 5c360a2 |
+| completion header at the pins to its first beat in the buffer | at most 5 core cycles | 5 cycles | `make latency`, run 020, 5c360a2 |
+| mutants caught | 85% of 30, 70% of 20 | 100% (30 of 30; 29 of 30 without the extra shift run, which a release does not count) and 100% (20 of 20) | `signoff --only mutants`, run 020, 5c360a2 |
+| RTL coverage, in CI | 90% of lines and branches | 99.6% and 99.3% | `signoff --only coverage`, run 020, 5c360a2 |
+| size | about 50,000 cells (estimate) | 107,905 instances synthesized (run 020, 5c360a2), and 130,690 standard cells in its routed database before the ECO (fill, decap, taps and macros aside) | run 020 |
 | utilization at the floorplan and aspect | 54%, 4:1 | 52.9%, 4.00 | `make check-physical`, run 010 (`v13`) |
 | SLVT share of cells | at most 25% | 14.02% in the final database | `make check-physical`, run 017 (`v20e3`), f55e26a |
 | scan chains of at most 1,000 flops, 24 chains | 1,000 | 911 on `core_clk` (22 chains of 894 to 911), 951 on `half_clk` (950 and 951); the shift simulation passes on all 24 chains of the placed netlist | `make check-floorplan`, `make scan-shift`, variant `s24` placed, e14d5e0 |
@@ -66,7 +70,7 @@ as it did on the old one.
 | skew between the domains at crossing registers | at most 80 ps | -23.0 to 28.1 ps at SS over 2,980 pairs (own check, routed and extracted) | run 017 (`v20e3`), f55e26a |
 | setup after the tree, slow corner | 0 ps at sign-off | -0.9 ps on 6 endpoints (`core_clk`), +6.1 ps (`half_clk`), flow constraints, placement estimates (`v19`) | run 012, e0e63a6 |
 | hold after the tree | 0 ps at sign-off | -12.3 ps on 13 endpoints (`core_clk`, FF) after repair with 14,889 hold buffers (1,519.3 um2), placement estimates (`v19`) | run 012, e0e63a6 |
-| hold buffers and delay cells | under 10% of cell area | 9.27% after the tree of run 019 (16,841 cells, 1,718.7 of 18,539.9 um2), before the ECO adds its hold buffers; run 017's 9.46% left out the ECO's buffers | own check (cell stage) on `base/4_cts.odb`, run 019, db877de |
+| hold buffers and delay cells | under 10% of cell area | 9.29% in the routed database of run 020 before the ECO (16,909 cells, 1,725.6 of 18,572.6 um2); the ECO's own hold buffers are counted by the same rule, but no ECO pass of this layout has ended yet; run 017's 9.46% left out the ECO's buffers | own check (cell stage) on `base/6_final.odb`, run 020, 5c360a2 |
 | global routing overflow | none | 0, 28.42% of the resources used (`v20`) | runs 012, 014 |
 | setup and hold with global-route parasitics | 0 ps at sign-off | after repair there: setup -5.9 ps (SS), hold -22.4 ps (FF) (`v20`); -12.9 and -18.5 ps (`v19`) | `make grt-timing`, runs 012 and 014 |
 | detailed routing | no violation | 0 after nine rounds, 93 minutes on 12 threads, peak 43.8 GB (aim: 40 GB) (`v20`); the ECO's route: 0 after four rounds, 63 minutes on 8 threads, peak 40.4 GB (`v20e2`), and 54 minutes, peak 40.8 GB (`v20e3`) | runs 014, 016, 017 |
@@ -74,13 +78,16 @@ as it did on the old one.
 
 ## Status
 
-Closed on the repaired RTL (commit c9c99c3, run 019): the full-size RTL
+Closed on the repaired RTL (commit 5c360a2, run 020): the full-size RTL
 (64 tags, seven macros) passes its five bench runs and the shift run under
 `signoff`, with coverage and mutants above their bars, and coverage runs in
 CI. The bench's controller models fail any tag issued again while a
-completion of its last read is still due. The protocol models pass with
-their seeded faults caught, the quarantine fault cases fail on their
-faulty RTL copies, and the completion latency is 5 cycles.
+completion of its last read is still due, and the `resets` run holds read
+requests at both transmit ports across a core reset, released after the
+reset drain and shortly before it ends. The quarantine fault cases fail on
+their faulty RTL copies and the completion latency is 5 cycles (run 020).
+The protocol models pass with their seeded faults caught (run 019; the
+change of run 020 is outside what they model).
 
 Closed on the layout of the RTL before the repairs (run 017, `v20e3`,
 commit f55e26a): the whole `signoff` run gave SIGNOFF PASS with 28 checks
@@ -98,20 +105,30 @@ they are not a sign-off of the repaired RTL.
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- The repaired RTL is not signed off. Its layout (run 019) has reached
-  the final stage before the ECO (`base/6_final.odb`, picture
-  runs/019-final-gds-base.png), and `make signoff` continues from there with its three
-  ECO passes, the whole `signoff` run, the own checks, the simulations on
-  the final netlist and the hand-off views. Release 1.0 waits for that
-  run to end on a clean checkout.
+- The repaired RTL is not signed off. Its layout (run 020, variant
+  `base`) routes with no violation, but after routing it misses setup by
+  93.9 ps at SS over 1,627 endpoints and hold by 82.4 ps at FF over 579
+  (the ECO's timing on the extracted wires), and the first ECO pass takes
+  setup to -62.8 ps over 230 endpoints and hold to -6.1 ps over 4 in its
+  own timing (508 cells added, 2,810 nets changed). The worst paths cross two thirds of the
+  strip (`u_hrx/read_pointer` to `u_ring/slot_get`, and into the write data
+  of `u_split/u_mem`), and a core-to-half crossing in `u_fport` carries a
+  hold delay cell of the tree stage (133 ps at SS). The layout of run 019,
+  from an RTL 64 registers smaller, read -30.3 ps over 119 endpoints at
+  global routing against -67.6 ps over 1,348 here, so the placement's
+  timing is not stable from one run to the next. The cause is not found
+  yet; the placement and the tree stage's hold repair are to be worked on
+  before a new layout run. Release 1.0 waits for a layout that signs off
+  on a clean checkout.
 - A 4 KB put from a source at offset 0x10 reaches 179.3 Gb/s at 64 tags
   against 200 (148.6 at 48 tags against 150). 15 of its 17 reads cross a
   256-byte destination boundary and leave as two writes, and the put
   readout then binds at about 181 Gb/s (specification, Throughput).
 - The hold-cell budget of run 017 (9.46%) left out the ECO's hold buffers
   (`eco_hold_N`), which the check counts since commit db877de. On run
-  019's layout the rule counts 9.27% after the tree (16,841 cells). The
-  figure on its final database, after the ECO passes, is still to come.
+  020's routed database before the ECO the rule counts 9.29% (16,909
+  cells). No ECO pass of this layout has ended, so the figure with the
+  ECO's buffers is still to come.
 - The release lineage of run 018 (the RTL before the repairs) stopped in
   its first ECO pass, whose route stopped twice with DRT-1231 on the SE
   pin of `u_reasm/u_get_release/output_entry[1].data[154]`. The ECO
