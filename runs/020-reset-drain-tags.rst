@@ -175,8 +175,11 @@ nets over the extracted wires):
 
 Sizing takes back about 31 ps and most endpoints, but the paths that stay
 are wire-bound (the ``u_hrx`` to ``u_ring`` path above), and no ECO pass
-can close 62.8 ps there. The pass's detailed route was still running when
-this session stopped, so this pass has no routed database, and the second
+can close 62.8 ps there. The pass's detailed route (8 threads) was stopped
+at 80% of its first round, with 7,115 violations, 38 minutes after it
+started and at 41 GB, to end the session; no DRT-1231 had come up by
+then. A CI dry run started beside it was killed when the machine's memory
+ran out and was run again alone. This pass has no routed database, and the second
 and third passes, the whole ``signoff`` run, the own checks on a routed and
 edited block, the simulations on its netlist and the hand-off views did
 not run on this layout.
