@@ -63,6 +63,7 @@ foreach inst [$block getInsts] {
   }
 }
 set copy_index 0
+set moved_gates 0
 set copy_log [open $::env(REPORTS_DIR)/clock_gate_copies.txt w]
 puts $copy_log "# copies of clock gates by tap band (flow/clock_trunk.tcl): gate, copy, band, registers"
 foreach gate $gates {
@@ -105,13 +106,33 @@ foreach gate $gates {
     }
   }
   set kept $slices
-  if {[dict size $kept] < 2} continue
 
   # keep the gate in its own band
+  # The gate keeps the share of the band nearest to its own. Where that
+  # band is not its own, the gate moves to the middle of the registers it
+  # keeps, as a copy does: left at its enable logic, a gate of u_reasm
+  # drove leaf buffers 130 um away, and its registers were clocked 35 to
+  # 50 ps after every other group at global routing (run 020), which set
+  # the balance target for all groups.
   lassign [$gate getLocation] gate_x gate_y
   set gate_band [band_of [expr {$gate_x / 1000.0}]]
   set keep [lindex [lsort -integer -index 1 \
     [lmap key [dict keys $kept] {list $key [expr {abs([lindex $key 0] - $gate_band)}]}]] 0 0]
+  if {[lindex $keep 0] != $gate_band} {
+    set kept_sinks [dict get $kept $keep]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $kept_sinks {
+      set sum_x [expr {$sum_x + [lindex $sink 0]}]
+      set sum_y [expr {$sum_y + [lindex $sink 1]}]
+    }
+    $gate setLocation [expr {round(1000 * $sum_x / [llength $kept_sinks])}] \
+      [expr {round(1000 * $sum_y / [llength $kept_sinks])}]
+    puts $copy_log [format "%s (moved) from band %d, x %.1f, to %s" [$gate getName] $gate_band \
+      [expr {$gate_x / 1000.0}] $keep]
+    incr moved_gates
+  }
+  if {[dict size $kept] < 2} continue
   dict for {band sinks} $kept {
     if {$band eq $keep} {
       puts $copy_log "[$gate getName] (kept) $band [llength $sinks]"
@@ -145,7 +166,7 @@ foreach gate $gates {
   }
 }
 close $copy_log
-puts "clock trunk: $copy_index copies of clock gates"
+puts "clock trunk: $copy_index copies of clock gates, $moved_gates gates moved to their registers' band"
 
 # size the clock gates
 # Synthesis left RVT gates of drive 1 and 2, which took about 60 ps at SS
