@@ -42,27 +42,38 @@ for {set attempt 1} {$route_needed} {incr attempt} {
   if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
     error "eco route: detailed routing failed: $message"
   }
-  # the pin is named in the log line before the error
-  set pin_name ""
+  # The pins are named in the log lines before the error. Every pin named
+  # so far has its net's wires taken up: one stop of run 020's first ECO
+  # pass named two pins (u_csr/g_queue[13].u_low1/value[3]/D and
+  # u_htx/skid_data[157]/SE), and taking up one net only led to a whole
+  # new route.
+  set pin_names {}
   set log [open $::env(LOG_DIR)/6_eco_route.log]
   foreach line [split [read $log] "\n"] {
     if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> found]} {
-      set pin_name $found
+      if {$found ni $pin_names} {
+        lappend pin_names $found
+      }
     }
   }
   close $log
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {"\\" ""} $pin_name]]
+  if {![llength $pin_names]} {
+    error "eco route: DRT-1231 without a pin named in the log"
   }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco route: DRT-1231 on a pin that is not found: '$pin_name'"
+  foreach pin_name $pin_names {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {"\\" ""} $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco route: DRT-1231 on a pin that is not found: '$pin_name'"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco route: wires of [$net getName] taken up after DRT-1231 on $pin_name"
+    }
   }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco route: wires of [$net getName] taken up after DRT-1231 on $pin_name"
 }
 if {![design_is_routed]} {
   error "eco route: unrouted nets are left"
