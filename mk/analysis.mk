@@ -46,3 +46,14 @@ TRUNK_STAGE ?= 5_route
 .PHONY: trunk-layers
 trunk-layers:
 	TRUNK_DB=$(FLOW_RESULTS)/$(TRUNK_STAGE).odb openroad -exit -no_init scripts/analysis/trunk_layers.tcl
+
+# Drift of the clock arrivals from the tree step's estimate to global
+# routing, by balance group
+.PHONY: clock-drift
+clock-drift:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/analysis/clock_arrivals.tcl) RUN_LOG_NAME_STEM=clock_arrivals_cts \
+	  CLOCK_STAGE=cts FLOW_DIR=$(abspath flow)
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/analysis/clock_arrivals.tcl) RUN_LOG_NAME_STEM=clock_arrivals_grt \
+	  CLOCK_STAGE=grt FLOW_DIR=$(abspath flow)
+	python3 scripts/analysis/clock_drift.py $(FLOW_REPORTS)/clock_arrivals_cts.txt \
+	  $(FLOW_REPORTS)/clock_arrivals_grt.txt | tee $(FLOW_REPORTS)/clock_drift.txt
