@@ -373,6 +373,29 @@ proc patches {sinks count} {
   }
   return $result
 }
+# A gate's registers can lie in groups far apart along the strip, where
+# the registers of a small band joined the nearest kept band of the gate.
+# The sinks are first split where two neighbours along x lie more than
+# leaf_gap apart, and each group gets patches of its own. Patched
+# together, four leaf nets of run 021 spanned about 147 um, and one of
+# them reached its farthest register 120 ps late at FF at global routing.
+set ::leaf_gap 20.0
+proc clusters {sinks} {
+  set sinks [lsort -real -index 0 $sinks]
+  set result {}
+  set cluster {}
+  set last {}
+  foreach sink $sinks {
+    if {$last ne {} && [lindex $sink 0] - $last > $::leaf_gap} {
+      lappend result $cluster
+      set cluster {}
+    }
+    lappend cluster $sink
+    set last [lindex $sink 0]
+  }
+  lappend result $cluster
+  return $result
+}
 set leaf_fanout 24
 set leaf_index 0
 foreach gate [$block getInsts] {
@@ -386,7 +409,11 @@ foreach gate [$block getInsts] {
     lappend sinks [list [expr {$x / 1000.0}] [expr {$y / 1000.0}] $iterm]
   }
   if {![llength $sinks]} continue
-  foreach patch [patches $sinks [expr {int(ceil([llength $sinks] / double($leaf_fanout)))}]] {
+  set leaf_patches {}
+  foreach cluster [clusters $sinks] {
+    lappend leaf_patches {*}[patches $cluster [expr {int(ceil([llength $cluster] / double($leaf_fanout)))}]]
+  }
+  foreach patch $leaf_patches {
     set sum_x 0.0
     set sum_y 0.0
     foreach sink $patch {

@@ -57,3 +57,9 @@ clock-drift:
 	  CLOCK_STAGE=grt FLOW_DIR=$(abspath flow)
 	python3 scripts/analysis/clock_drift.py $(FLOW_REPORTS)/clock_arrivals_cts.txt \
 	  $(FLOW_REPORTS)/clock_arrivals_grt.txt | tee $(FLOW_REPORTS)/clock_drift.txt
+
+# Extent of the clock gates' leaf nets
+.PHONY: leaf-spans
+LEAF_STAGE ?= 5_1_grt
+leaf-spans:
+	LEAF_DB=$(FLOW_RESULTS)/$(LEAF_STAGE).odb openroad -exit -no_init -threads 1 scripts/analysis/leaf_spans.tcl
