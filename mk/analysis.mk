@@ -6,6 +6,11 @@
 grt-timing:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/analysis/grt_timing.tcl) RUN_LOG_NAME_STEM=grt_timing
 
+# Setup and hold per clock and corner on the routed, extracted block
+.PHONY: routed-timing
+routed-timing:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/analysis/routed_timing.tcl) RUN_LOG_NAME_STEM=routed_timing
+
 # Clock arrival by balance group with global-route parasitics
 grt-groups:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/analysis/grt_groups.tcl) RUN_LOG_NAME_STEM=grt_groups \

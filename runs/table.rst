@@ -221,3 +221,13 @@ is not yet repaired. Area is the standard cells without taps.
      - 0 (28.61% of the resources)
      - 0 after eight rounds, 104.4 minutes on 12 threads, peak 44.3 GB
      - 18,572.6 (routed, before the ECO)
+   * - :doc:`021 <021-clock-gates-at-registers>`
+     - run 020's placement with the clock gates moved to their registers
+       (ff2963e), variant ``gm``: tree, global and detailed route, final
+       stage; variant ``gl`` (6601b6d, leaf nets split) to global route
+     - -95.6 (routed, extracted); -49.3 at global route (``gl``: -23.5)
+     - -21,392 (global route, all clocks; ``gl``: -677)
+     - -78.1 (routed, FF, 71 endpoints); ``gl`` -32.1 at global route
+     - 0 (28.41% of the resources; ``gl`` 28.36%)
+     - 0 after eight rounds, 109.4 minutes on 12 threads, peak 43.7 GB
+     - 26,485 (design area with macros, final stage)

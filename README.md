@@ -23,12 +23,25 @@ port across a core reset and left shortly before the reset drain ended was
 freed at the end of that drain, while its answer was still due. Each has a
 bench case that fails on the RTL before its repair. The repaired RTL
 passes the bench, coverage, mutant, design and lock checks of `signoff`
-(run 020). Its layout (run 020, variant `base` of `make signoff`) routes
-with no overflow and no detailed-route violation, but misses setup by
-93.9 ps at SS over 1,627 endpoints after routing, far more than the layouts
-before it (run 019, of c9c99c3, read -30.3 ps over 119 endpoints at global
-routing). The ECO passes, the whole `signoff` run and the own checks of a
-layout of the repaired RTL are still to run to their end.
+(run 020). The layout of run 020 missed setup by 93.9 ps at SS over 1,627
+endpoints after routing. Run 021 found three clock gates placed 130 um
+from their registers, whose groups were clocked 59 to 78 ps later at
+global routing than the tree step had estimated and set the balance
+target for every group; it moved such gates to their registers (commit
+ff2963e) and built the tree and routing again on run 020's placement:
+setup at global routing reads -49.3 ps over 1,226 `core_clk` endpoints
+(was -67.6 over 1,348) and -16.0 ps on `half_clk` (was -58.3), and the
+tree's mean insertion at its own estimate is 464.2 ps (was 526.0).
+Run 021 routes with no violation, but after routing it still misses setup
+by 95.6 ps over 1,167 endpoints (run 020: 93.9 ps over 1,578), on a
+wire-bound path from the window queue of `u_hrx` to the ring memory. A
+second tree change (commit 6601b6d) splits leaf nets that spanned three
+tap bands; on the same placement it reads -23.5 ps over 119 endpoints at
+global routing, with hold at FF -32.1 ps over 51 endpoints. That layout
+(`gl`) has not been routed yet, and it is what `make flow` builds at
+this commit. The ECO
+passes, the whole `signoff` run and the own checks of a layout of the
+repaired RTL are still to run to their end.
 
 The sign-off of run 017 (`v20e3`, SIGNOFF PASS with 28 checks) was on the
 RTL before the repairs (commit 75b7d49) and describes that RTL's layout
@@ -105,21 +118,22 @@ they are not a sign-off of the repaired RTL.
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- The repaired RTL is not signed off. Its layout (run 020, variant
-  `base`) routes with no violation, but after routing it misses setup by
-  93.9 ps at SS over 1,627 endpoints and hold by 82.4 ps at FF over 579
-  (the ECO's timing on the extracted wires), and the first ECO pass takes
-  setup to -62.8 ps over 230 endpoints and hold to -6.1 ps over 4 in its
-  own timing (508 cells added, 2,810 nets changed). The worst paths cross two thirds of the
-  strip (`u_hrx/read_pointer` to `u_ring/slot_get`, and into the write data
-  of `u_split/u_mem`), and a core-to-half crossing in `u_fport` carries a
-  hold delay cell of the tree stage (133 ps at SS). The layout of run 019,
-  from an RTL 64 registers smaller, read -30.3 ps over 119 endpoints at
-  global routing against -67.6 ps over 1,348 here, so the placement's
-  timing is not stable from one run to the next. The cause is not found
-  yet; the placement and the tree stage's hold repair are to be worked on
-  before a new layout run. Release 1.0 waits for a layout that signs off
-  on a clean checkout.
+- The repaired RTL is not signed off. Its latest layout (run 021, variant
+  `gm`, commit ff2963e on run 020's placement) reads -49.3 ps over 1,226
+  `core_clk` endpoints, -16.0 ps over 7 `half_clk` endpoints and hold
+  -89.8 ps over 98 at FF at global routing; routed and extracted, -95.6
+  ps over 1,167 endpoints at SS and -78.1 ps over 71 at FF (`make
+  routed-timing`). Its worst path runs from the read pointer of `u_hrx`'s
+  window queue to the write data of the ring memory, 915 ps of data with
+  655 ps in buffers and their wires across the strip: wire-bound, out of
+  reach of ECO sizing. Where that queue stands against its readers is the
+  next layout question. Commit 6601b6d splits leaf nets that served
+  registers of three tap bands (one register 119.7 ps late at FF); on the
+  same placement (`gl`) it reads -23.5 ps over 119 endpoints, `half_clk`
+  +30.0 ps and hold -32.1 ps over 51 at global routing, not yet routed. No ECO pass has ended on a layout of the
+  repaired RTL (run 020's first pass stopped at DRT-1231 in its third
+  round). Release 1.0 waits for a layout that signs off on a clean
+  checkout.
 - A 4 KB put from a source at offset 0x10 reaches 179.3 Gb/s at 64 tags
   against 200 (148.6 at 48 tags against 150). 15 of its 17 reads cross a
   256-byte destination boundary and leave as two writes, and the put
@@ -129,11 +143,12 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   020's routed database before the ECO the rule counts 9.29% (16,909
   cells). No ECO pass of this layout has ended, so the figure with the
   ECO's buffers is still to come.
-- The release lineage of run 018 (the RTL before the repairs) stopped in
-  its first ECO pass, whose route stopped twice with DRT-1231 on the SE
-  pin of `u_reasm/u_get_release/output_entry[1].data[154]`. The ECO
-  route's retry did not cure it, and its cause was not found. The same ECO
-  route runs on the new layout.
+- The ECO's detailed route can stop with DRT-1231 (a pin without access
+  point): twice on one SE pin in run 018, and on two pins at once in the
+  third round of run 020's first pass, when the script took up only one
+  of the two nets and routed again from 9,594 violations. It now takes up
+  every named pin's net (commit bfedc7c), not yet seen on a route; the
+  cause of the lost access points was not found.
 - The clock tree misses its insertion limit: 503.1 ps at SS on `core_clk`
   (469.8 on `half_clk`, 528.4 on `scan_clk`) against 350 ps (run 017; 517.2
   ps in run 014); skew is within its limit (78.9 ps on `core_clk`).
@@ -143,7 +158,10 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   014 (now fed by the ECO's clock buffers) are
   driven by leaf buffers of the gate copies 75 to 90 um away, across the
   back-to-back bank pair. It stands, with this cause in `signoff/pending`;
-  the best of three designs (run 012), and the limit does not move.
+  the best of three designs (run 012), and the limit does not move. The
+  tree step of run 021 estimates 464.2 ps mean and 519.3 ps at the latest
+  register at SS (placement estimates); the own check has not run on a
+  layout of it.
 - On run 017's layout, hold at FF had 1.0 ps of margin in shift mode and 2.9 ps in func mode
   (`scan_in[8]` to the scan input of `u_csr/g_vector[15].u_data0/value[2]`),
   and setup at SS 0.7 ps, thin margins that the new layout must reach again (`u_reasm/u_get_release/read_pointer[1]` to
@@ -273,7 +291,7 @@ flow, whose global placement is timing-driven.
 | `make check-supply` | every power and ground pin of the final database is on a supply net (fails on `v20`, passes on `v20f`) |
 | `make trunk-layers` | the clock trunk's nets by layer, from the guides and the routed wires (`TRUNK_STAGE`) |
 | `make eco` | ECO on a routed block, written as a new variant (`FLOW_VARIANT=NEW ECO_FROM=OLD`): the port budgets' reference registers chosen again on the extracted block (flow/eco_refs.tcl), setup repair by sizing in passes checked on the extracted wires with the hold cells kept out, faster hold cells where a path still misses setup, clock buffers for far registers over the clock slew bound, slew repair, hold repair with delay cells or buffers at the endpoints the resizer leaves, an SL buffer and single threshold-voltage steps where setup leaves a narrow hold window, V5 cuts in the supply stacks (flow/pdn_vias.tcl, `ECO_PDN_VIAS=1`), then the changed nets routed again, or none when no net changed (runs 015 to 017) |
-| `make grt-timing`, `make grt-groups`, `make grt-balance-trial`, `make hold-by-group`, `make macro-pin-sides`, `make clock-stages` | analysis sessions behind figures of the run records: timing and clock arrival by balance group with global-route parasitics, a trial of balancing there (stops with ORD-2018, run 009), failing hold endpoints by clock group after the tree, where the logic on each macro bus lies, and the clock insertion split at the balance groups' roots after the tree |
+| `make grt-timing`, `make grt-groups`, `make grt-balance-trial`, `make hold-by-group`, `make macro-pin-sides`, `make clock-stages`, `make clock-drift`, `make leaf-spans`, `make routed-timing` | analysis sessions behind figures of the run records: timing and clock arrival by balance group with global-route parasitics, timing of the routed block on its extracted wires, a trial of balancing there (stops with ORD-2018, run 009), failing hold endpoints by clock group after the tree, where the logic on each macro bus lies, the clock insertion split at the balance groups' roots after the tree, the drift of each balance group's clock arrival from the tree step's estimate to global routing, and the extent of the clock gates' leaf nets |
 
 Each own check has a `-fault` or `-faults` target that shows it failing on a
 bad input.
