@@ -44,7 +44,9 @@ alone runs at full rate, and the two share the buffer when both run.
      - core
      - Parses the ``hrx_`` stream. Completions go to the reassembly writer.
        Window writes go, in arrival order through one queue, to the rings, the
-       scatter memory and the doorbells.
+       scatter memory and the doorbells. The queue holds four writes and
+       hands them on from an output register, because its readers sit
+       across the macro row.
    * - fabric port
      - ``rma_fport``
      - half and core

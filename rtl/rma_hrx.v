@@ -167,8 +167,12 @@ module rma_hrx (
     reg  [2:0]   count;
     wire [DEPTH*138-1:0] entries;
 
-    wire pop  = win_valid & ((win_kind == WIN_SCATTER) ? split_win_ready : ring_win_ready);
-    wire push = window_take;
+    // The head entry moves to the output stage when that stage is empty or
+    // hands its entry on in the same cycle.
+    wire queue_valid = count != 3'd0;
+    wire out_take    = win_valid & ((win_kind == WIN_SCATTER) ? split_win_ready : ring_win_ready);
+    wire pop         = queue_valid & (~win_valid | out_take);
+    wire push        = window_take;
 
     wire [2:0] count_next = count + {2'b00, push} - {2'b00, pop};
 
@@ -207,10 +211,35 @@ module rma_hrx (
 
     wire [137:0] head = entries[138*read_pointer +: 138];
 
-    assign win_valid = count != 3'd0;
-    assign win_kind  = head[137:136];
-    assign win_index = head[135:128];
-    assign win_data  = head[127:0];
+    // Output stage: the rings and the splitter sit across the macro row from
+    // the host port, so the window reaches them from registers and the
+    // queue's read multiplexer stays beside the queue.
+    reg          out_valid;
+    reg  [137:0] out_entry;
+    wire         out_clock;
+
+    rma_clock_gate u_out_gate (
+        .clk       (clk),
+        .enable    (pop),
+        .reset     (1'b0),
+        .scan_en   (scan_en),
+        .gated_clk (out_clock)
+    );
+
+    always @(posedge out_clock)
+        out_entry <= head;
+
+    always @(posedge clk) begin
+        if (rst)
+            out_valid <= 1'b0;
+        else if (~out_valid | out_take)
+            out_valid <= queue_valid;
+    end
+
+    assign win_valid = out_valid;
+    assign win_kind  = out_entry[137:136];
+    assign win_index = out_entry[135:128];
+    assign win_data  = out_entry[127:0];
 
     // Keep room for the beat in the port register and the one taken next edge.
     always @(posedge clk) begin

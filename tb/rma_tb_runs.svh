@@ -1386,6 +1386,9 @@
     int retire_cycles;
     int sent;
     int pending;
+    int sent_before;
+    string outcomes;
+    real host_jitter;
     sent = 0;
     pending = 0;
     scan_running = 1'b1;
@@ -1513,12 +1516,23 @@
     board.doorbell(3);
     wait_idle(20000.0, "unmasked retires");
 
-    // Mask writes that meet a retire
+    // Mask writes that meet a retire. Hold the host completions at their base
+    // latency, because their jitter spreads the retire wider than the sweep
+    // and each race draws it afresh.
+    host_jitter = board.jitter_ns[HOST];
+    board.jitter_ns[HOST] = 0.0;
     time_retire(4, retire_cycles);
-    board.note($sformatf("masking vectors around retires %0d cycles after the doorbell", retire_cycles));
-    for (int step = 0; step < 16; step++)
+    board.note($sformatf("masking vectors around retires %0d cycles after the doorbell, completions after %0.0f ns",
+                         retire_cycles, board.latency_ns[HOST]));
+    outcomes = "";
+    for (int step = 0; step < 16; step++) begin
+      sent_before = sent;
       mask_race(4 + step % 8, retire_cycles - 64 + 5 * step, sent, pending);
-    board.note($sformatf("messages sent before the mask %0d times, left pending %0d times", sent, pending));
+      outcomes = {outcomes, (sent > sent_before) ? "s" : "p"};
+    end
+    board.jitter_ns[HOST] = host_jitter;
+    board.note($sformatf("messages sent before the mask %0d times, left pending %0d times, by offset %s", sent, pending,
+                         outcomes));
     if (sent == 0 || pending == 0) board.fail("the mask writes never met a retire");
 
     // Few credits of every kind, withheld at random
