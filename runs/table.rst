@@ -231,3 +231,14 @@ is not yet repaired. Area is the standard cells without taps.
      - 0 (28.41% of the resources; ``gl`` 28.36%)
      - 0 after eight rounds, 109.4 minutes on 12 threads, peak 43.7 GB
      - 26,485 (design area with macros, final stage)
+   * - :doc:`022 <022-window-output-register>`
+     - the RTL of dbd8ee4 (window queue output register), variant
+       ``base`` from an empty build folder: detailed route and final
+       stage; first ECO pass (``base-eco1``) to its edits, route stopped
+       after two DRT-1231 stops
+     - -52.4 (routed, extracted, before the ECO); -15.5 at global route
+     - -85.1 (global route, after its repair)
+     - -47.5 (routed, FF, 178 endpoints)
+     - 0 (28.01% of the resources)
+     - 0 after six rounds, 96.9 minutes on 12 threads, peak 44.0 GB
+     - 18,472.9 (routed, before the ECO)

@@ -8,57 +8,57 @@ retires each descriptor in order, writes a completion entry and raises MSI-X. Th
 block is a flat strip with seven SRAM macros between the host-side controller
 (south) and the fabric-side controller (north).
 
-![Final GDS of run 017 (v20e3), the layout of the RTL before the repairs of commit c9c99c3, drawn with the kit's layer colours](runs/017-final-gds-v20e3.png)
+![Final GDS of run 022 (variant base, commit dbd8ee4) before its ECO, drawn with the kit's layer colours](runs/022-final-gds-base.png)
 
-The block is **not signed off** and **not released**. Commit c9c99c3
-repaired six defects of the RTL that simulation found: a tag reused while
-completions of its last read were still due (after a poisoned or
-`err` completion, after a completion cut by a fabric reset, and while a
-read request waited at its port), a cut fabric completion failing with
-status 2 instead of 6, a `TIMEOUT` count for a read that ended with status
-0, fabric completions starved by full-rate host completions, and
-`frx_ready` taking a beat after the core logic was cleared. Commit 5c360a2
-repaired one more case of the first: a tag whose read request waited at its
-port across a core reset and left shortly before the reset drain ended was
-freed at the end of that drain, while its answer was still due. Each has a
-bench case that fails on the RTL before its repair. The repaired RTL
-passes the bench, coverage, mutant, design and lock checks of `signoff`
-(run 020). The layout of run 020 missed setup by 93.9 ps at SS over 1,627
-endpoints after routing. Run 021 found three clock gates placed 130 um
-from their registers, whose groups were clocked 59 to 78 ps later at
-global routing than the tree step had estimated and set the balance
-target for every group; it moved such gates to their registers (commit
-ff2963e) and built the tree and routing again on run 020's placement:
-setup at global routing reads -49.3 ps over 1,226 `core_clk` endpoints
-(was -67.6 over 1,348) and -16.0 ps on `half_clk` (was -58.3), and the
-tree's mean insertion at its own estimate is 464.2 ps (was 526.0).
-Run 021 routes with no violation, but after routing it still misses setup
-by 95.6 ps over 1,167 endpoints (run 020: 93.9 ps over 1,578), on a
-wire-bound path from the window queue of `u_hrx` to the ring memory. A
-second tree change (commit 6601b6d) splits leaf nets that spanned three
-tap bands; on the same placement it reads -23.5 ps over 119 endpoints at
-global routing, with hold at FF -32.1 ps over 51 endpoints. That layout
-(`gl`) has not been routed yet, and it is what `make flow` builds at
-this commit. The ECO
-passes, the whole `signoff` run and the own checks of a layout of the
-repaired RTL are still to run to their end.
+The block is **not signed off** and **not released**. The last layout
+that passed sign-off is run 017 (`v20e3`, commit f55e26a). It holds the
+RTL of commit 75b7d49, from before the repairs below, so a block built
+from it carries the eight defects that they repair.
 
-The sign-off of run 017 (`v20e3`, SIGNOFF PASS with 28 checks) was on the
-RTL before the repairs (commit 75b7d49) and describes that RTL's layout
-only. The targets below name the run and commit of each figure, and the
-rows of runs 010 to 017 are of that earlier RTL.
+The RTL at this commit repairs eight defects that simulation found
+(commits c9c99c3 and 5c360a2), four of them serious: a tag was used again
+while a completion of its last read could still arrive, after a poisoned
+or `err` completion that was not the last, after a completion cut by the
+fabric reset, while a read request waited at its port past its timeout,
+and while it waited across a core reset drain. The others are a `TIMEOUT`
+count for a read that ended with status 0, a cut fabric completion that
+failed with status 2 instead of 6, fabric completions starved by
+full-rate host completions, and `frx_ready` taking a beat after the core
+logic was cleared. Each has a bench case that fails on the RTL before its
+repair. Commit dbd8ee4 hands the host window queue's writes on from an
+output register, because the path from the queue's read multiplexer to
+the rings and the scatter memory across the macro row was the worst
+routed path of the earlier layouts (runs 020 and 021) and was out of
+reach of ECO sizing.
+
+The layout of this RTL (run 022, variant `base`) routes with no
+violation in six rounds. Routed and extracted, before its ECO, it misses
+setup at SS by 52.4 ps over 81 `core_clk` endpoints (inside `u_notify`)
+and hold at FF by 47.5 ps over 178 endpoints, mostly scan inputs.
+Its first ECO pass (`base-eco1`) takes setup to -6.7 ps on one
+scan input and hold at FF to -10.7 ps over 8 endpoints in the ECO's own
+timing (209 cells added, 575 nets changed), but its detailed route
+stopped twice with DRT-1231 on SE pins of scan flops and was stopped in
+its third attempt, so that pass has no routed database.
+The second and third ECO passes, the whole `signoff` run, the own checks
+after the ECO, the scan-shift and four-state simulations and the hand-off
+views have not run on this layout. The own check on its routed database
+before the ECO finds the clock skew over its limit (108.1 ps against 80,
+`signoff/pending`).
 
 The RTL was first frozen at commit 2729918, with a die of 424.44 x 107.73 um
 and a core of 422.28 x 105.57 um (see the floorplan section of the
-specification). Three changes have followed, each with its reason:
+specification). Four changes have followed, each with its reason:
 
 - commit 73ef5e2 narrows the stored read tags to six bits, for sign-off's
   `rtl` check
 - commit 9308882 widens `scan_in` and `scan_out` from 16 to 24 bits,
   because 16 chains could not hold the netlist's scan flops within 1,000
   each (`floorplan_chain_length`, 1,432 flops in runs 008 to 010)
-- commits c9c99c3 and 5c360a2 repair the seven defects above, each shown
+- commits c9c99c3 and 5c360a2 repair the eight defects above, each shown
   by a failing bench case
+- commit dbd8ee4 adds the window queue's output register, for the routed
+  path above
 
 A later RTL change needs a reason from a report, a review or a failing
 test. No ECO script or metal patch has left the build: `make signoff`
@@ -69,147 +69,115 @@ as it did on the old one.
 
 | Target (the specification's) | Limit | Result | Run, commit |
 |---|---|---|---|
-| put throughput, 4 KB, aligned source, 600 ns, 64 tags | at least 200 Gb/s | 210.1 Gb/s (`FIGURE put_gbps`) | bench `+test=workload`, run 020, 5c360a2 |
-| put throughput, 4 KB, source at offset 0x10, 600 ns, 64 tags | at least 200 Gb/s | 179.3 Gb/s (`FIGURE put_unaligned_gbps`), **not met** (148.6 Gb/s at 48 tags against 150, run 019) | bench `+test=workload`, run 020, 5c360a2 |
-| completion header at the pins to its first beat in the buffer | at most 5 core cycles | 5 cycles | `make latency`, run 020, 5c360a2 |
-| mutants caught | 85% of 30, 70% of 20 | 100% (30 of 30; 29 of 30 without the extra shift run, which a release does not count) and 100% (20 of 20) | `signoff --only mutants`, run 020, 5c360a2 |
-| RTL coverage, in CI | 90% of lines and branches | 99.6% and 99.3% | `signoff --only coverage`, run 020, 5c360a2 |
-| size | about 50,000 cells (estimate) | 107,905 instances synthesized (run 020, 5c360a2), and 130,690 standard cells in its routed database before the ECO (fill, decap, taps and macros aside) | run 020 |
-| utilization at the floorplan and aspect | 54%, 4:1 | 52.9%, 4.00 | `make check-physical`, run 010 (`v13`) |
-| SLVT share of cells | at most 25% | 14.02% in the final database | `make check-physical`, run 017 (`v20e3`), f55e26a |
+| put throughput, 4 KB, aligned source, 600 ns, 64 tags | at least 200 Gb/s | 210.1 Gb/s (`FIGURE put_gbps`) | bench `+test=workload`, run 022, dbd8ee4 |
+| put throughput, 4 KB, source at offset 0x10, 600 ns, 64 tags | at least 200 Gb/s | 179.3 Gb/s (`FIGURE put_unaligned_gbps`), **not met** (148.6 Gb/s at 48 tags against 150) | bench `+test=workload`, run 022, dbd8ee4 |
+| completion header at the pins to its first beat in the buffer | at most 5 core cycles | 5 cycles | `make latency`, run 022, dbd8ee4 |
+| mutants caught | 85% of 30, 70% of 20 | 100% (30 of 30; 29 of 30 without the extra shift run, which a release does not count) and 100% (20 of 20) | `signoff --only mutants`, run 022, dbd8ee4 |
+| RTL coverage, in CI | 90% of lines and branches | 99.6% and 99.3% | `signoff --only coverage`, run 022, dbd8ee4 |
+| size | about 50,000 cells (estimate) | 108,070 cells synthesized | run 022, dbd8ee4 |
+| utilization at the floorplan and aspect | 54%, 4:1 | 53.45%, 4.00 | `make check-physical`, run 022, dbd8ee4 |
+| SLVT share of cells | at most 25% | 13.88% in the routed database before the ECO | `make check-physical`, run 022, dbd8ee4 |
 | scan chains of at most 1,000 flops, 24 chains | 1,000 | 911 on `core_clk` (22 chains of 894 to 911), 951 on `half_clk` (950 and 951); the shift simulation passes on all 24 chains of the placed netlist | `make check-floorplan`, `make scan-shift`, variant `s24` placed, e14d5e0 |
-| insertion delay, slow corner | at most 350 ps | `core_clk` 503.1 ps, `half_clk` 469.8 ps, `scan_clk` 528.4 ps (own check, routed and extracted) (open) | run 017 (`v20e3`), f55e26a |
-| skew within a domain, slow corner | at most 80 ps | `core_clk` 78.9 ps, `half_clk` 30.9 ps, `scan_clk` 78.9 ps (own check, routed and extracted) | run 017 (`v20e3`), f55e26a |
-| skew between the domains at crossing registers | at most 80 ps | -23.0 to 28.1 ps at SS over 2,980 pairs (own check, routed and extracted) | run 017 (`v20e3`), f55e26a |
-| setup after the tree, slow corner | 0 ps at sign-off | -0.9 ps on 6 endpoints (`core_clk`), +6.1 ps (`half_clk`), flow constraints, placement estimates (`v19`) | run 012, e0e63a6 |
-| hold after the tree | 0 ps at sign-off | -12.3 ps on 13 endpoints (`core_clk`, FF) after repair with 14,889 hold buffers (1,519.3 um2), placement estimates (`v19`) | run 012, e0e63a6 |
-| hold buffers and delay cells | under 10% of cell area | 9.29% in the routed database of run 020 before the ECO (16,909 cells, 1,725.6 of 18,572.6 um2); the ECO's own hold buffers are counted by the same rule, but no ECO pass of this layout has ended yet; run 017's 9.46% left out the ECO's buffers | own check (cell stage) on `base/6_final.odb`, run 020, 5c360a2 |
-| global routing overflow | none | 0, 28.42% of the resources used (`v20`) | runs 012, 014 |
-| setup and hold with global-route parasitics | 0 ps at sign-off | after repair there: setup -5.9 ps (SS), hold -22.4 ps (FF) (`v20`); -12.9 and -18.5 ps (`v19`) | `make grt-timing`, runs 012 and 014 |
+| insertion delay, slow corner | at most 350 ps | `core_clk` 513.0 ps, `half_clk` 470.3 ps, `scan_clk` 538.2 ps (own check, routed and extracted, before the ECO) (open) | run 022, dbd8ee4 |
+| skew within a domain, slow corner | at most 80 ps | `core_clk` 108.1 ps (open), `half_clk` 34.1 ps, `scan_clk` 108.1 ps (open) (own check, routed and extracted, before the ECO) | run 022, dbd8ee4 |
+| skew between the domains at crossing registers | at most 80 ps | -54.7 to 59.7 ps at SS over 4,197 pairs (own check, routed and extracted, before the ECO) | run 022, dbd8ee4 |
+| setup after the tree, slow corner | 0 ps at sign-off | -80.7 ps on 181 endpoints (`core_clk`), -14.2 ps on 15 (`half_clk`), flow constraints, placement estimates | run 022, dbd8ee4 |
+| hold after the tree | 0 ps at sign-off | -29.0 ps on 32 endpoints (`core_clk`, FF) after repair with 16,852 hold buffers (1,719.9 um2), placement estimates | run 022, dbd8ee4 |
+| hold buffers and delay cells | under 10% of cell area | 9.37% after the edits of the first ECO pass, the ECO's own hold buffers counted (16,990 cells, 1,732.3 of 18,493.6 um2); 9.29% on the routed database before the ECO. Not measured on a final database after all ECO passes (open) | own check (cell stage) on `base-eco1/6_eco_placed.odb`, run 022, dbd8ee4 |
+| global routing overflow | none | 0, 28.01% of the resources used | run 022, dbd8ee4 |
+| setup and hold with global-route parasitics | 0 ps at sign-off | after repair there: setup -15.5 ps over 14 endpoints, TNS -85.1 ps (SS), hold -36.6 ps (the flow's report) | run 022, dbd8ee4 |
 | detailed routing | no violation | 0 after nine rounds, 93 minutes on 12 threads, peak 43.8 GB (aim: 40 GB) (`v20`); the ECO's route: 0 after four rounds, 63 minutes on 8 threads, peak 40.4 GB (`v20e2`), and 54 minutes, peak 40.8 GB (`v20e3`) | runs 014, 016, 017 |
 | setup and hold at sign-off in both modes, slew, DRC, LVS, IR, power | `signoff` | SIGNOFF PASS (28 passed): setup +0.7 ps (SS, func), hold +1.0 ps (FF, shift) and +2.9 ps (FF, func); no slew or capacitance miss, clock slew 48.8 ps at TT, port registers within 29.6 ps, drop 2.28%, DRC, LVS and routing pass, power 85.6 mW (estimate) | run 017 (`v20e3`), f55e26a |
 
 ## Status
 
-Closed on the repaired RTL (commit 5c360a2, run 020): the full-size RTL
+Closed on the RTL of this commit (dbd8ee4, run 022): the full-size RTL
 (64 tags, seven macros) passes its five bench runs and the shift run under
-`signoff`, with coverage and mutants above their bars, and coverage runs in
-CI. The bench's controller models fail any tag issued again while a
-completion of its last read is still due, and the `resets` run holds read
-requests at both transmit ports across a core reset, released after the
-reset drain and shortly before it ends. The quarantine fault cases fail on
-their faulty RTL copies and the completion latency is 5 cycles (run 020).
-The protocol models pass with their seeded faults caught (run 019; the
-change of run 020 is outside what they model).
+`signoff`, with coverage and mutants above their bars, and the six runs
+also pass at 48 tags. The bench's controller models fail any tag issued
+again while a completion of its last read is still due, and the `resets`
+run holds read requests at both transmit ports across a core reset,
+released after the reset drain and shortly before it ends. The quarantine
+fault cases fail on their faulty RTL copies and the completion latency
+is 5 cycles. The protocol models passed with their seeded faults
+caught in run 019; the later changes are outside what they model.
 
 Closed on the layout of the RTL before the repairs (run 017, `v20e3`,
-commit f55e26a): the whole `signoff` run gave SIGNOFF PASS with 28 checks
-passed (lock, placement, size, structure, design, grid, crossings, equiv,
-bench, coverage, lvs, electrical, parasitics, slack, corners, macros,
-power, gatesim on the synthesized and final netlists, ir, drc, mutants,
-routing, rtl, exceptions, clocks, constrained, sdc and goals), with setup
-and hold met in both modes at SS, TT and FF. The own checks met skew,
-crossing skew, hold by class in both modes at every corner and the SLVT
-share, the scan shift and four-state simulations passed on its final
-netlist, and its hand-off views were written and read back. Every macro
-stands upright with its pins facing its logic, and the router reaches all
-of them (DR-20). These results show what the flow and the ECO reach, but
-they are not a sign-off of the repaired RTL.
+commit f55e26a): the whole `signoff` run gave SIGNOFF PASS with 28 checks,
+with setup and hold met in both modes at SS, TT and FF, and the own checks,
+the scan shift and four-state simulations and the hand-off views passed on
+it. That shows what the flow and the ECO reach, but it is not a sign-off
+of this RTL.
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- The repaired RTL is not signed off. Its latest layout (run 021, variant
-  `gm`, commit ff2963e on run 020's placement) reads -49.3 ps over 1,226
-  `core_clk` endpoints, -16.0 ps over 7 `half_clk` endpoints and hold
-  -89.8 ps over 98 at FF at global routing; routed and extracted, -95.6
-  ps over 1,167 endpoints at SS and -78.1 ps over 71 at FF (`make
-  routed-timing`). Its worst path runs from the read pointer of `u_hrx`'s
-  window queue to the write data of the ring memory, 915 ps of data with
-  655 ps in buffers and their wires across the strip: wire-bound, out of
-  reach of ECO sizing. Where that queue stands against its readers is the
-  next layout question. Commit 6601b6d splits leaf nets that served
-  registers of three tap bands (one register 119.7 ps late at FF); on the
-  same placement (`gl`) it reads -23.5 ps over 119 endpoints, `half_clk`
-  +30.0 ps and hold -32.1 ps over 51 at global routing, not yet routed. No ECO pass has ended on a layout of the
-  repaired RTL (run 020's first pass stopped at DRT-1231 in its third
-  round). Release 1.0 waits for a layout that signs off on a clean
-  checkout.
+- This RTL is not signed off. Run 022's layout is at its first ECO pass
+  (see above); next come the second and third passes, then the whole
+  `signoff` run and the steps of `make signoff` after it.
+- The `core_clk` skew of run 022 is 108.1 ps at SS against 80 (404.9 ps
+  at `u_reasm/u_bank0_lo/read_data[73]` to 513.0 ps at the clock pin of
+  `u_reasm/u_bank0_hi`, own check on the routed database before the ECO;
+  run 017: 78.9 ps). The spread lies inside one balance group: the 384
+  free registers of the tap band at x = 236 um span 433.0 to 540.0 ps at
+  the tree step's own estimate, because the balance step equalizes the
+  groups' means (26.9 ps apart) and not the leaf tree under a group. A
+  fix changes the tree step, so the layout is built again from the tree.
 - A 4 KB put from a source at offset 0x10 reaches 179.3 Gb/s at 64 tags
   against 200 (148.6 at 48 tags against 150). 15 of its 17 reads cross a
   256-byte destination boundary and leave as two writes, and the put
   readout then binds at about 181 Gb/s (specification, Throughput).
-- The hold-cell budget of run 017 (9.46%) left out the ECO's hold buffers
-  (`eco_hold_N`), which the check counts since commit db877de. On run
-  020's routed database before the ECO the rule counts 9.29% (16,909
-  cells). No ECO pass of this layout has ended, so the figure with the
-  ECO's buffers is still to come.
-- The ECO's detailed route can stop with DRT-1231 (a pin without access
-  point): twice on one SE pin in run 018, and on two pins at once in the
-  third round of run 020's first pass, when the script took up only one
-  of the two nets and routed again from 9,594 violations. It now takes up
-  every named pin's net (commit bfedc7c), not yet seen on a route; the
-  cause of the lost access points was not found.
+- The hold-cell budget is not measured on a final database of a layout of
+  the repaired RTL after all its ECO passes. The own check, which counts
+  the ECO's hold buffers, reads 9.37% after the edits of run 022's first
+  pass, before its route.
 - The clock tree misses its insertion limit: 503.1 ps at SS on `core_clk`
-  (469.8 on `half_clk`, 528.4 on `scan_clk`) against 350 ps (run 017; 517.2
-  ps in run 014); skew is within its limit (78.9 ps on `core_clk`).
-  The port, the root mux and the trunk take
-  259 to 264 ps to the tap outputs (plan: 170). The latest registers
-  (`u_reasm/write_tag`) and the 16 clock pins over the slew limit in run
-  014 (now fed by the ECO's clock buffers) are
-  driven by leaf buffers of the gate copies 75 to 90 um away, across the
-  back-to-back bank pair. It stands, with this cause in `signoff/pending`;
-  the best of three designs (run 012), and the limit does not move. The
-  tree step of run 021 estimates 464.2 ps mean and 519.3 ps at the latest
-  register at SS (placement estimates); the own check has not run on a
-  layout of it.
-- On run 017's layout, hold at FF had 1.0 ps of margin in shift mode and 2.9 ps in func mode
-  (`scan_in[8]` to the scan input of `u_csr/g_vector[15].u_data0/value[2]`),
-  and setup at SS 0.7 ps, thin margins that the new layout must reach again (`u_reasm/u_get_release/read_pointer[1]` to
-  `u_htx/head_data[39]`). The last hold window (`scan_in[0]` to
-  `u_ring/u_mem/read_data[65]`, run 016) was opened by an SL buffer and
-  one threshold-voltage step (run 017); its cause, the capture register's
-  clock branch from the west tap (58.1 ps of wire at FF on a net of 23
-  loads), was not changed.
-- The ECO's detailed route runs in a session of its own and ends with no
-  violation (four rounds, 63 minutes, run 016; 54 minutes, run 017), but
-  its first two rounds sweep the whole die (about 25 to 30 minutes each)
-  even for three changed nets, and its peak is 40.4 to 40.8 GB on 8
-  threads, at the 40 GB that the closure aims at. In the ECO's own
-  session it grew past the machine's 47 GB and was killed (run 016); in
-  run 015 it kept 1,384 markers from its third round to its 64th. A pass
-  that changes no net is not routed again (flow/eco_route.tcl; tried on
-  `v20e3`'s placed cells, whose filled block then equals the routed one,
-  DEF for DEF).
+  (469.8 on `half_clk`, 528.4 on `scan_clk`) against 350 ps in the own
+  check of run 017, with skew within its limit (78.9 ps on `core_clk`).
+  The port, the root mux and the trunk take 259 to 264 ps to the tap
+  outputs (plan: 170), and the balance pads every group to the latest.
+  It stands, with this cause in `signoff/pending`; the limit does not
+  move. On run 022's routed database before the ECO the own check reads
+  513.0 ps (`core_clk`), 470.3 ps (`half_clk`) and 538.2 ps (`scan_clk`).
+- The ECO's detailed route can stop with DRT-1231 (a pin without access
+  point), as in runs 018 and 020, and the cause of the lost access points
+  was not found. The script then takes up the wires of every pin that the
+  message names and routes again. In run 022's first pass it stopped
+  twice, each time 15 to 22 minutes into the whole-die round, on a
+  different SE pin. The stored access points of cells that the ECO's
+  legalization moved may be stale (an incremental route recomputes them
+  from scratch, OpenROAD issue 5867); this has not been tried.
 - The ECO times its edits on placement estimates for new nets over the
   extracted wires, and a net that a new cell splits keeps its whole old
   wire when the wires are read again, so the loop's slacks move between
   rounds (run 018: `u_ring/desc_store[108]` read +12.4 ps of hold after
   its first buffer and -19.9 ps in the next round). Sign-off after the
   route is the judge of each pass.
-- The flow's own detailed route needs 43.0 to 43.8 GB at its peak on 12 threads,
-  over the 40 GB aim (run 014: 93 minutes alone; run 018: 90 minutes).
+- The flow's own detailed route needs 43 to 44 GB at its peak on 12
+  threads, over the 40 GB aim (run 022: 44.0 GB, 97 minutes), and the
+  ECO's route sweeps the whole die in its first rounds even for a few
+  changed nets.
 - The ECO's slew step (`repair_design`) stops with RSZ-0074 (a tree from
   the global routes) on the incremental global routing, so the ECO repairs
-  no slew; sign-off finds no slew miss on `v20e3` (run 017). Its second
-  sizing step, after the slew step, no longer touches the hold cells
-  (run 017); before, it made one scan input miss hold by 23.7 ps, which
-  the hold loop then repaired (run 016).
+  no slew. Sign-off found no slew miss on `v20e3` (run 017).
 - `make signoff` takes longer than a session: the flow from an empty
-  build folder took 2 hours 38 minutes (run 014), each ECO pass about an
-  hour with its route, the whole `signoff` run 45 to 49 minutes, and the
-  own checks, the simulations and the hand-off views about 16 minutes. A
-  run continues from the stages it has saved, since a stage is redone only
-  when its inputs' content changes.
+  build folder took 2 hours 51 minutes (run 022), each ECO pass one to
+  two hours with its route, the whole `signoff` run 45 to 49 minutes, and
+  the own checks, the simulations and the hand-off views about 16
+  minutes. A run continues from the stages it has saved, since a stage is
+  redone only when its inputs' content changes.
 - OpenSTA in OpenROAD, the own check's timer, passes no rising edge through
   a clock gate whose SE is held at 1 by case analysis (`make icg-probe`,
   seen again in run 016 with OpenSTA 3.1.0), so the own check holds the
   scan flops' SE pins at 1 in shift mode instead of the `scan_en` port and
-  then times all 21,913 scan inputs. Sign-off's shift-mode timing shows
-  rising edges through the clock gates and a hold slack at all 21,913 scan
-  inputs (run 015), so no sign-off item rests on this and no `tool:` row
-  stands (runs/shift-mode-clock-gates.rst).
+  then times all scan inputs. Sign-off's shift-mode timing shows rising
+  edges through the clock gates (run 015), so no sign-off item rests on
+  this and no `tool:` row stands (runs/shift-mode-clock-gates.rst).
 - The extra shift run that catches the `scan_en` mutant is not counted at a
   release (29 of 30 there).
+- The `registers` bench run's mask race holds the host completion jitter
+  at zero while it runs. Faulty RTL copies with the mask ignored fail the
+  run at earlier mask checks; a fault that only the race would show has
+  not been tried.
 
 Flat timing across a hierarchy does not apply, because the block has one level.
 
