@@ -226,3 +226,31 @@ session, so the pass has no routed database. A likely cause is stale
 access points of cells that the ECO's legalization moved, which the
 router does not recompute incrementally (OpenROAD issue 5867); it has not
 been tried.
+
+Sign-off on the routed database before the ECO
+----------------------------------------------
+
+``make signoff-run FLOW_VARIANT=base`` (8 jobs, 62 minutes, a CI dry run beside it for 15 of them) was
+run on the routed database before the ECO, so that the checks that the
+ECO does not touch are seen on this layout:
+
+.. code-block:: text
+
+   PASS  size, placement, design, structure, equiv, grid, crossings, bench, coverage,
+         lvs, parasitics, corners, power, gatesim, macros, drc, mutants, routing
+   FAIL  electrical   slew/func/SS: 180 pins over; worst u_reasm/u_put_release/_14902_/A 0.378 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.052435 ns, u_notify/retire_queue[0] to u_notify/message_dword[8]; 81 endpoints
+                      hold/func/FF: -0.044674 ns, scan_in[8] to u_csr/g_vector[1].u_low3/value[7] SI; 95 endpoints
+                      hold/func/TT: -0.021551 ns; 6 endpoints
+   FAIL  ir           drop/VSS: 3.0807 % (at most 3), 21.6 mV at u_tag/u_ctx/u_macro
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.056633 ns (at most 0.047059), u_hrx/port_hold$_SDFF_PP0_/CLK; 1 of 745 port registers over
+                      slew/func/TT: 69.586 ps (at most 60), u_hrx/queue_entry[1].value[83]$_DFF_P_/CLK; 11 of 22121 pins over
+   FAIL  record       hold_slack_ns -0.047368 and setup_slack_ns -0.052435 against run 017's recorded figures
+   SIGNOFF FAIL rma_engine (not signed off): 24 passed; failed: ir, slack, clocks, electrical, record
+
+Its slack figures equal ``make routed-timing``'s to 0.1 ps. The drop is
+on the supply stacks that the first ECO pass widens (V5 cuts, run 017's
+final drop 2.28%). The slew misses are new: 118 of the 180 pins lie in
+``u_reasm/u_put_release``, and the ECO's slew step stops with RSZ-0074, so
+the ECO as it stands does not repair them. ``tests/faults/check_quarantine_faults.sh``
+passes on this RTL (both seeded faults caught).

@@ -40,9 +40,18 @@ scan input and hold at FF to -10.7 ps over 8 endpoints in the ECO's own
 timing (209 cells added, 575 nets changed), but its detailed route
 stopped twice with DRT-1231 on SE pins of scan flops and was stopped in
 its third attempt, so that pass has no routed database.
-The second and third ECO passes, the whole `signoff` run, the own checks
-after the ECO, the scan-shift and four-state simulations and the hand-off
-views have not run on this layout. The own check on its routed database
+The whole `signoff` run on the routed database before the ECO (`-D
+variant=base`) ended with SIGNOFF FAIL, 24 checks passed. It fails slack
+(the misses above), clocks (`u_hrx/port_hold` 56.6 ps from the port
+registers' mean at SS against 47.1, and 11 clock pins over the 60 ps
+slew limit at TT, worst 69.6 ps in `u_hrx`'s window queue), electrical (180 pins at SS over the 0.32 ns slew limit, 118 of
+them in `u_reasm/u_put_release`, worst 0.378 ns) and ir (VSS drop 3.08%
+against 3%, at `u_tag/u_ctx`, on the supply stacks that the first ECO
+pass widens), and record for the setup and hold figures; lvs, drc,
+routing, gatesim, power and mutants pass. The
+second and third ECO passes, the own checks after the ECO, the
+scan-shift and four-state simulations and the hand-off views have not
+run on this layout. The own check on its routed database
 before the ECO finds the clock skew over its limit (108.1 ps against 80,
 `signoff/pending`).
 
@@ -122,6 +131,12 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   the tree step's own estimate, because the balance step equalizes the
   groups' means (26.9 ps apart) and not the leaf tree under a group. A
   fix changes the tree step, so the layout is built again from the tree.
+- Sign-off's clocks check fails on run 022 before the ECO: the `hrx_`
+  port register `u_hrx/port_hold` is clocked 56.6 ps after the port
+  registers' mean at SS (at most 47.1), and 11 clock pins in `u_hrx`'s
+  window queue see 69.6 ps of clock slew at TT (at most 60). The ECO's
+  clock buffers for far registers may take the second; neither has been
+  tried.
 - A 4 KB put from a source at offset 0x10 reaches 179.3 Gb/s at 64 tags
   against 200 (148.6 at 48 tags against 150). 15 of its 17 reads cross a
   256-byte destination boundary and leave as two writes, and the put
@@ -158,7 +173,10 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   changed nets.
 - The ECO's slew step (`repair_design`) stops with RSZ-0074 (a tree from
   the global routes) on the incremental global routing, so the ECO repairs
-  no slew. Sign-off found no slew miss on `v20e3` (run 017).
+  no slew. Sign-off found no slew miss on `v20e3` (run 017), but 180
+  pins over the limit at SS on run 022's routed database before the ECO
+  (118 in `u_reasm/u_put_release`, worst 0.378 ns against 0.32), which
+  that ECO cannot repair as it stands.
 - `make signoff` takes longer than a session: the flow from an empty
   build folder took 2 hours 51 minutes (run 022), each ECO pass one to
   two hours with its route, the whole `signoff` run 45 to 49 minutes, and
